@@ -46,7 +46,7 @@ $(1)/synth.stamp: flow/common.mk $(wildcard flow/$(2)/config.mk flow/$(2)/synthe
 	rm -f $(1)/1_* $(1)/2_*.odb $(1)/3_*.odb
 	@touch $$@
 
-$(1)/floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(filter-out %/clock.tcl %/antennas.tcl %/eco.tcl,$(wildcard flow/$(2)/*.tcl)) $(1)/synth.stamp
+$(1)/floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(filter-out %/clock.tcl %/post_cts.tcl %/antennas.tcl %/eco.tcl,$(wildcard flow/$(2)/*.tcl)) $(1)/synth.stamp
 	rm -f $(1)/2_*.odb $(1)/3_*.odb
 	@touch $$@
 
@@ -54,7 +54,7 @@ $(1)/place.stamp: $(PLACE_SCRIPTS) $(1)/floorplan.stamp
 	rm -f $(1)/3_*.odb
 	@touch $$@
 
-$(1)/clock.stamp: $(CLOCK_SCRIPTS) $(wildcard flow/$(2)/clock.tcl) $(1)/place.stamp
+$(1)/clock.stamp: $(CLOCK_SCRIPTS) $(wildcard flow/$(2)/clock.tcl flow/$(2)/post_cts.tcl) $(1)/place.stamp
 	rm -f $(1)/4_*.odb $(1)/5_*.odb $(1)/6_*
 	@touch $$@
 endef

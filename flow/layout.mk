@@ -4,7 +4,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # timing repair after the tree and at global route, both corners
-export HOLD_SLACK_MARGIN = 0.05
+# sign-off's extraction gave up to 40% more load than the flow's estimate
+# on long nets (416 fF on a 300 fF limit, routing round), so repair over-fixes;
+# a hold margin of 0.05 left -0.022 ns at the fast corner, and 0.1 legalized
+# a hold buffer 185 um away into a corner beside a bank
+export HOLD_SLACK_MARGIN = 0.08
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 25
 export TNS_END_PERCENT = 100
 
 # global route; an overflow of a few tracks left after the congestion

@@ -96,6 +96,7 @@ dict set shares $largest [expr {[dict get $shares $largest] + $chain_count - $gi
 # and a chain runs down the west half of its stripe and back up the east half,
 # so that it starts and ends near the scan ports on the north edge
 set chains {}
+set falling_flops [dict create]
 dict for {clock flops} $domains {
   set placed {}
   foreach entry $flops {
@@ -115,14 +116,33 @@ dict for {clock flops} $domains {
     foreach entry [concat $down $up] {
       lassign $entry flop falling
       if {$falling} {
+        dict set falling_flops $flop 1
         set order [linsert $order 0 $flop]
       } else {
         lappend order $flop
       }
     }
-    # a chain never ends on a synchronizer's first stage
-    while {[string match *stage1* [[lindex $order end] getName]]} {
-      set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+    # the chain ends on the flop nearest its scan_out pin, which keeps the
+    # capture-mode path to the pin short (the routing round missed its budget
+    # by 0.60 ns from a flop far from the pin); never a falling-edge flop,
+    # nor a synchronizer's first stage
+    set pin_box [[$block findBTerm "scan_out\[[expr {$::env(SCAN_OUT_OFFSET) + [llength $chains]}]\]"] getBBox]
+    set pin_x [microns [$pin_box xMin]]
+    set pin_y [microns [$pin_box yMin]]
+    set nearest -1
+    set best 1e30
+    set position 0
+    foreach flop $order {
+      set box [$flop getBBox]
+      set distance [expr {abs([microns [$box xMin]] - $pin_x) + abs([microns [$box yMin]] - $pin_y)}]
+      if {$distance < $best && ![dict exists $falling_flops $flop] && ![string match *stage1* [$flop getName]]} {
+        set best $distance
+        set nearest $position
+      }
+      incr position
+    }
+    if {$nearest >= 0} {
+      set order [concat [lreplace $order $nearest $nearest] [list [lindex $order $nearest]]]
     }
     lappend chains [list $clock $order]
   }

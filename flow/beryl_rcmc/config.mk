@@ -39,5 +39,8 @@ export SCAN_CHAINS = 8
 export SCAN_IN_OFFSET = 8
 export SCAN_OUT_OFFSET = 32
 
+# clock tree: the AXI clock is delayed to the core clock's arrival before repair
+export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
+
 # global route, with diodes at the partitions' edges
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antennas.tcl

@@ -16,7 +16,8 @@ set core_width [expr {4 * $partition_width + 3 * $channel}]
 set sram_height 191.34
 set sram_area [expr {[macro_area] - 4 * [master_area $partition]}]
 set cell_area [expr {[expected_cell_area] * 1.12}]
-set strip [expr {max($sram_height + 20.0 + 3.78 + 18 * 3.78, ($sram_area + $cell_area / 0.70) / $core_width)}]
+set strip_rows [expr {[info exists ::env(STRIP_ROWS)] ? $::env(STRIP_ROWS) : 18}]
+set strip [expr {max($sram_height + 20.0 + 3.78 + $strip_rows * 3.78, ($sram_area + $cell_area / 0.70) / $core_width)}]
 set strip [expr {ceil($strip / 3.78) * 3.78}]
 set core_height [expr {$partition_height + $strip}]
 

@@ -7,6 +7,7 @@ BLOCK_DIR = $(FLOW_DIR)/rcmc_partition
 # synthesis
 export VERILOG_FILES ?= $(RTL_COMMON) $(sort $(wildcard $(PROJECT_ROOT)/rtl/partition/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/rcmc_partition.sdc
+export SYNTH_CANONICALIZE_TCL = $(BLOCK_DIR)/synthesis.tcl
 SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist \
         RM_IHPSG13_1P_256x48_c2_bm_bist \
         RM_IHPSG13_1P_512x32_c2_bm_bist

@@ -64,7 +64,17 @@ module rcmc_partition
   logic        bist_wen_q;
   logic        bist_ren_q;
   logic [8:0]  bist_addr_q;
-  logic        bist_wdata_q;
+  // the BIST write data is registered once per 32 SRAM data pins or fewer,
+  // so that no register drives more than a short tree beside its SRAM; flat
+  // synthesis would merge these equal registers, and the flow's synthesis
+  // hook (flow/rcmc_partition/synthesis.tcl) keeps each of them
+  logic        bist_din_bank0_lo_q;
+  logic        bist_din_bank0_hi_q;
+  logic        bist_din_bank1_lo_q;
+  logic        bist_din_bank1_hi_q;
+  logic        bist_din_coef_lo_q;
+  logic        bist_din_coef_hi_q;
+  logic        bist_din_sincos_q;
   logic        bist_expect_q;
   logic        bist_clear_q;
 
@@ -122,7 +132,13 @@ module rcmc_partition
     tbl_addr_q <= tbl_addr;
     tbl_wdata_q <= tbl_wdata;
     bist_addr_q <= bist_addr;
-    bist_wdata_q <= bist_wdata;
+    bist_din_bank0_lo_q <= bist_wdata;
+    bist_din_bank0_hi_q <= bist_wdata;
+    bist_din_bank1_lo_q <= bist_wdata;
+    bist_din_bank1_hi_q <= bist_wdata;
+    bist_din_coef_lo_q <= bist_wdata;
+    bist_din_coef_hi_q <= bist_wdata;
+    bist_din_sincos_q <= bist_wdata;
     bist_expect_q <= bist_expect;
   end
 
@@ -244,7 +260,7 @@ module rcmc_partition
     .bist_wen  (bist_wen_q),
     .bist_ren  (bist_ren_q),
     .bist_addr (bist_addr_q),
-    .bist_din  ({64{bist_wdata_q}})
+    .bist_din  ({{32{bist_din_bank0_hi_q}}, {32{bist_din_bank0_lo_q}}})
   );
 
   rcmc_sram_512x64 u_bank1 (
@@ -260,7 +276,7 @@ module rcmc_partition
     .bist_wen  (bist_wen_q),
     .bist_ren  (bist_ren_q),
     .bist_addr (bist_addr_q),
-    .bist_din  ({64{bist_wdata_q}})
+    .bist_din  ({{32{bist_din_bank1_hi_q}}, {32{bist_din_bank1_lo_q}}})
   );
 
   // coefficient and sine/cosine tables
@@ -295,7 +311,7 @@ module rcmc_partition
     .bist_wen  (bist_wen_q),
     .bist_ren  (bist_ren_q),
     .bist_addr (bist_addr_q[7:0]),
-    .bist_din  ({48{bist_wdata_q}})
+    .bist_din  ({{24{bist_din_coef_hi_q}}, {24{bist_din_coef_lo_q}}})
   );
 
   rcmc_sram_512x32 u_sincos (
@@ -311,7 +327,7 @@ module rcmc_partition
     .bist_wen  (bist_wen_q),
     .bist_ren  (bist_ren_q),
     .bist_addr (bist_addr_q),
-    .bist_din  ({32{bist_wdata_q}})
+    .bist_din  ({32{bist_din_sincos_q}})
   );
 
   // read capture
