@@ -19,8 +19,11 @@ if {$view eq "lef"} {
 # constraints without drivers, because write_timing_model would add the clock
 # driver's delay to every arc; a routed partition's arcs carry its own tree
 set ::timing_view 1
+# a view of the clock-tree database (VIEW_TREE=1), with which the top can
+# start before the partition is routed, carries the built tree's latency
+# from placement parasitics
 set routed [expr {$::env(VIEW_PARASITICS) ne ""}]
-if {$routed} {
+if {$routed || ([info exists ::env(VIEW_TREE)] && $::env(VIEW_TREE))} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(CONSTRAINTS)

@@ -16,6 +16,10 @@ export TNS_END_PERCENT = 100
 # global route; an overflow of a few tracks left after the congestion
 # iterations goes on to the detailed router, which clears it
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Antennas are repaired after detailed routing only: at global route, the
+# repair's reroute of the changed nets ran its maze router for over 20 minutes
+# on three overflows over a bank, where the first route had taken two
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # fill cells only, because the kit's decap cells break M1.b

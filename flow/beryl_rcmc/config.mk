@@ -11,7 +11,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/beryl_rcmc.sdc
 SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist \
         RM_IHPSG13_1P_256x48_c2_bm_bist \
         RM_IHPSG13_1P_512x32_c2_bm_bist
-PARTITION_VIEWS = $(WORK_HOME)/results/$(PLATFORM)/rcmc_partition/$(FLOW_VARIANT)
+PARTITION_VIEWS ?= $(WORK_HOME)/results/$(PLATFORM)/rcmc_partition/$(FLOW_VARIANT)
 BLOCK_LEFS = $(PARTITION_VIEWS)/rcmc_partition.lef
 BLOCK_SLOW_LIBS = $(PARTITION_VIEWS)/rcmc_partition_slow.lib
 BLOCK_FAST_LIBS = $(PARTITION_VIEWS)/rcmc_partition_fast.lib

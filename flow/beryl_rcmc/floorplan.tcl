@@ -10,13 +10,21 @@ set partition_width [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
 set core_width [expr {4 * $partition_width + 3 * $channel}]
 
-# the strip above them is the thinnest that holds the parameter SRAMs, their
-# 20 um keep-out and eighteen rows under it for the strip banks of partitions 0
-# and 1 and the distributor, unless its cells need more at 70%
+# the strip above them holds the parameter SRAMs, their 20 um keep-out and
+# forty rows under them, unless its cells need more at 70%. The rows are set
+# by east-west routing, not by area: every strip wire runs on Metal3 and
+# Metal5, and over the SRAMs on Metal5 alone. Global routes of the same
+# placed netlist at four heights (runs/top_strip.rst) left these overflows:
+#   18 rows, 283.5 um, 2.28:1   57,088
+#   23 rows, 302.4 um, 2.25:1   12,524
+#   30 rows, 328.9 um, 2.21:1      719
+#   40 rows, 366.7 um, 2.16:1        5
+#   52 rows, 412.0 um, 2.10:1        0
+# STRIP_ROWS overrides the count for such trials
 set sram_height 191.34
 set sram_area [expr {[macro_area] - 4 * [master_area $partition]}]
 set cell_area [expr {[expected_cell_area] * 1.12}]
-set strip_rows [expr {[info exists ::env(STRIP_ROWS)] ? $::env(STRIP_ROWS) : 18}]
+set strip_rows [expr {[info exists ::env(STRIP_ROWS)] ? $::env(STRIP_ROWS) : 40}]
 set strip [expr {max($sram_height + 20.0 + 3.78 + $strip_rows * 3.78, ($sram_area + $cell_area / 0.70) / $core_width)}]
 set strip [expr {ceil($strip / 3.78) * 3.78}]
 set core_height [expr {$partition_height + $strip}]

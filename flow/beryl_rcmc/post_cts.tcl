@@ -21,13 +21,15 @@ proc mean_latency {clock} {
   return [expr {[dict get $means slow] * 1e9}]
 }
 
-set block [ord::get_db_block]
-set master [[ord::get_db] findMaster sg13g2_buf_4]
-set port [$block findBTerm axi_aclk]
-set chain 0
+# the hook is sourced inside a procedure, so what the procedure below shares
+# lives in the global namespace
+set ::axi_chain 0
 
 proc add_chain_buffer {} {
-  global block master port chain
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set port [$block findBTerm axi_aclk]
+  set chain $::axi_chain
   set port_net [$port getNet]
   set buffer [odb::dbInst_create $block $master "axi_clock_delay_$chain"]
   set inner [odb::dbNet_create $block "axi_clock_delay_net_$chain"]
@@ -42,7 +44,7 @@ proc add_chain_buffer {} {
   lassign [core_box] west south east north
   $buffer setLocation [$box xMin] [dbu [expr {$north - 3.78 * (1 + $chain % 4)}]]
   $buffer setPlacementStatus PLACED
-  incr chain
+  incr ::axi_chain
 }
 
 set core [mean_latency core_clk]
@@ -69,11 +71,11 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set axi [mean_latency axi_clk]
   set step [expr {($axi - $before) / $added}]
-  utl::info FLW 931 [format "%d buffers on axi_aclk: axi_clk %.3f ns, %.3f ns a buffer" $chain $axi $step]
+  utl::info FLW 931 [format "%d buffers on axi_aclk: axi_clk %.3f ns, %.3f ns a buffer" $::axi_chain $axi $step]
   if {$step <= 0.0} {
     error "buffers on axi_aclk did not delay its registers"
   }
 }
-utl::info FLW 932 [format "axi_aclk chain of %d buffers: core_clk %.3f ns, axi_clk %.3f ns at the slow corner" $chain $core $axi]
+utl::info FLW 932 [format "axi_aclk chain of %d buffers: core_clk %.3f ns, axi_clk %.3f ns at the slow corner" $::axi_chain $core $axi]
 
 source [file join [file dirname [info script]] .. post_cts.tcl]
