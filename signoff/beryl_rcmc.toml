@@ -1,6 +1,10 @@
 include = "signoff/beryl_rcmc.limits.toml"
 design = "design.json"
 
+# the top's layout holds four partitions and their SRAMs, so its decks and
+# extraction take several times a partition's
+patience = 3
+
 # axi_aclk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["core_clk", "axi_clk"]]
 
