@@ -84,13 +84,13 @@ The plan was reviewed against the statement of work before design work began, by
      - serious
      - r = 1.5 and the thinnest strip that holds the parameter SRAMs, which gives about 2.3:1. Both ratios are within about 10% of their targets, and the outline is fixed at RTL freeze from the placed cell area.
      - Floorplan check (both ratios and utilization on the placed design)
-     - measured after placement: partition 1.45:1, top 2.28:1
+     - partition 1.451:1 at 56.7% (met); top 2.16:1 (missed): the strip that holds the parameter SRAMs at 2.28:1 did not route, and 40 rows more under the SRAMs (366.7 um) were needed for the strip's east-west wires (``runs/top_strip.rst``, run ``base``)
    * - DR-13
      - SRAM input hold was understated. The Liberty gives up to 1.38 ns on ``A_ADDR`` and 1.07 to 1.25 ns on ``A_DIN`` and ``A_BM`` at the slow corner, and up to 0.64 ns at the fast corner.
      - minor
      - Figures corrected. Hold buffers are budgeted on all SRAM inputs, including the address driven by the stall loop.
      - Sign-off hold at the fast corner, slow-corner setup of the stall loop after hold repair
-     - partition after routing: hold met at the slow corner, -0.022 ns at the fast corner on 3 coefficient SRAM data pins (sign-off, run ``base``); top not yet routed
+     - partition after routing: hold met at every corner, +0.007 ns at the fast corner with a hold repair margin of 0.08 ns (sign-off, run ``base``, commit 9bd7e81)
    * - DR-14
      - About 350 partition port flops at 63.5 um2 fill a 447 x 50 um band completely, so they cannot all sit within 50 um of their pins.
      - minor

@@ -27,6 +27,16 @@ set cell_area [expr {[expected_cell_area] * 1.12}]
 set strip_rows [expr {[info exists ::env(STRIP_ROWS)] ? $::env(STRIP_ROWS) : 40}]
 set strip [expr {max($sram_height + 20.0 + 3.78 + $strip_rows * 3.78, ($sram_area + $cell_area / 0.70) / $core_width)}]
 set strip [expr {ceil($strip / 3.78) * 3.78}]
+
+# the strip is fixed at RTL freeze with the partition's outline; a larger
+# need from the cell area is reported, not followed
+set fixed_strip 366.66
+if {![info exists ::env(STRIP_ROWS)]} {
+  if {abs($strip - $fixed_strip) > 0.01} {
+    utl::warn FLW 905 [format "the strip would be %.2f um; it stays at %.2f um, fixed at RTL freeze" $strip $fixed_strip]
+  }
+  set strip $fixed_strip
+}
 set core_height [expr {$partition_height + $strip}]
 
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -27,6 +27,18 @@ if {$core_height < $column_height} {
   set core_height [expr {ceil($column_height / 3.78) * 3.78}]
 }
 
+# The outline is fixed at RTL freeze from run base's placed cell area (56.7%
+# utilization, 1.451:1); the computation above now only warns when the
+# synthesized area would ask for another outline
+set fixed_core_width 852.48
+set fixed_core_height 1243.62
+if {abs($core_width - $fixed_core_width) > 0.01 || abs($core_height - $fixed_core_height) > 0.01} {
+  utl::warn FLW 904 [format "the cell area asks for a core of %.2f x %.2f um; the outline stays at %.2f x %.2f um, fixed at RTL freeze" \
+    $core_width $core_height $fixed_core_width $fixed_core_height]
+}
+set core_width $fixed_core_width
+set core_height $fixed_core_height
+
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
