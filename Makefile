@@ -143,6 +143,27 @@ $(eval $(call eco,$(TOP_RESULTS),beryl_rcmc,$(TOP_ECO_RESULTS)))
 eco-partition: $(PARTITION_ECO_RESULTS)/6_final.odb
 eco-top: $(TOP_ECO_RESULTS)/6_final.odb
 
+# Grid ECO: the top's channel straps (flow/beryl_rcmc/channel_straps.tcl),
+# added to a final database whose grid was built before the floorplan stage
+# made them, into a variant of its own, which ORFS then reports and streams
+# (run grid: the variant noant, routed before the straps were in the flow)
+GRID_VARIANT = $(VARIANT)_grid
+TOP_GRID_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(GRID_VARIANT)
+
+.PHONY: eco-top-grid
+eco-top-grid: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/settings.tcl
+	rm -rf $(TOP_GRID_RESULTS)
+	mkdir -p $(TOP_GRID_RESULTS)
+	cp -a $(TOP_RESULTS)/. $(TOP_GRID_RESULTS)/
+	rm -f $(TOP_GRID_RESULTS)/6_*
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_GRID_RESULTS)/
+	FLOW_SETTINGS=$(TOP_RESULTS)/settings.tcl ECO_DESIGN=$(TOP_RESULTS)/6_1_fill.odb ECO_RESULTS=$(TOP_GRID_RESULTS) \
+	  $(OPENROAD) -exit -no_init flow/beryl_rcmc/eco_grid.tcl
+	mv $(TOP_GRID_RESULTS)/6_final.odb $(TOP_GRID_RESULTS)/6_1_fill.odb
+	rm -f $(TOP_GRID_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(GRID_VARIANT) NUM_CORES=$(NUM_CORES) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/beryl_rcmc/config.mk PARTITION_VIEWS=$(PARTITION_RESULTS) do-6_report do-gds
+
 PARTITION_RELEASE = $(if $(filter 1,$(PARTITION_ECO)),$(PARTITION_ECO_RESULTS),$(PARTITION_RESULTS))
 TOP_RELEASE = $(if $(filter 1,$(TOP_ECO)),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
 

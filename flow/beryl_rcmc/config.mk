@@ -44,3 +44,10 @@ export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 
 # global route, with diodes at the partitions' edges
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antennas.tcl
+
+# No antenna repair after detailed routing at the top: in run base the
+# router reached 0 violations in 25 minutes, and after 251 diodes went in,
+# its reroute fell only from 4,162 to 1,011 violations over nine passes of up
+# to 10 minutes each. Antenna faults left by the route are listed in the
+# sign-off record instead.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

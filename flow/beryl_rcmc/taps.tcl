@@ -1,4 +1,8 @@
 source [file join [file dirname [info script]] .. lib.tcl]
+source [file join [file dirname [info script]] channel_straps.tcl]
+
+# each rail's straps over the partitions reach the strip's grid down the channels
+channel_straps
 
 # six taps a rail on TopMetal2, three on the strap nearest each of the north
 # and south edges, at a sixth, a half and five sixths of the width
