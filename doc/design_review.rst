@@ -42,7 +42,7 @@ The plan was reviewed against the statement of work before design work began, by
      - serious
      - TopMetal1 straps cross the turned macros and join their bars by stacked vias. Metal5 straps cross only the unturned coefficient SRAM.
      - CI unconnected-supply check after the floorplan, sign-off grid and IR-drop checks
-     - partition: sign-off's grid and macros checks pass on the routed database (run ``base``); top not yet routed
+     - partition: sign-off's grid and macros checks pass on the routed database (run ``base``); top: grid and macros pass in run ``grid``, after the channel straps joined each rail's straps over the partitions to the strip (``runs/full_pass.rst``)
    * - DR-6
      - Partition 0 receives the parameters of line 4k+4 as group k starts and reads line 4k for about 2,048 cycles more. With one parameter set, line 4k runs on the step of bin 4k+4.
      - serious
@@ -102,13 +102,13 @@ The plan was reviewed against the statement of work before design work began, by
      - minor
      - The drop and current-density checks also run on the BIST activity.
      - IR-drop and current-density scripts on the ``mbist`` activity from ``test=bist``
-     - partition: under memory BIST (32.6 mW) every matched strap and via is at most 0.225 of the allowed density at 1.25 times the currents, against 0.374 on the sustained workload (run ``base``); the script leaves one via segment unmatched, which stays open; top not yet routed
+     - passed: every strap and via is at most 0.242 of the allowed density at 1.25 times the currents on the sustained workload and 0.216 under memory BIST (32.8 mW) in the partition (run ``base``), and 0.592 and 0.513 at the top (run ``grid``), with every segment of the drop reports matched to a shape. The top's drop analysis counts the partitions' power only as their Liberty views state it
    * - DR-16
      - Metal5 straps over logic run beside the Metal1 rails, join only TopMetal1 and take tracks on the most crowded layer.
      - minor
      - No Metal5 straps over logic. The rails join TopMetal1 through via stacks.
      - Partition IR drop at sign-off, congestion map at global route
-     - partition: no Metal5 strap over logic, static drop 0.15% on VDD against its 0.6% share (run ``base``); top not yet routed
+     - partition: no Metal5 strap over logic, static drop 0.169% on VDD against its 0.6% share (run ``base``); top: 0.48% on VDD against its 1.0% share (run ``grid``)
    * - DR-17
      - With done and a fail flag set in the same core cycle, Capture-DR can read done high and fail low, so a failing SRAM reads as passing. Commands can arrive torn in the same way.
      - minor

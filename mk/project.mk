@@ -85,11 +85,16 @@ signoff: flow-all
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory own-checks
 
+# SIGNOFF_VARIANT names the flow variant that sign-off reads (default: the
+# configuration's own, base)
+SIGNOFF_VARIANT ?=
+signoff_variant = $(if $(SIGNOFF_VARIANT),-D variant=$(SIGNOFF_VARIANT))
+
 signoff-partition:
-	$(SIGNOFF) run signoff/rcmc_partition.toml -j $(SIGNOFF_RUN_JOBS)
+	$(SIGNOFF) run signoff/rcmc_partition.toml $(signoff_variant) -j $(SIGNOFF_RUN_JOBS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/beryl_rcmc.toml -j $(SIGNOFF_RUN_JOBS)
+	$(SIGNOFF) run signoff/beryl_rcmc.toml $(signoff_variant) -j $(SIGNOFF_RUN_JOBS)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -104,5 +109,5 @@ own-checks:
 .PHONY: bist-ir-partition bist-ir-top
 bist-ir-partition bist-ir-top: level = $(if $(findstring partition,$@),rcmc_partition,beryl_rcmc)
 bist-ir-partition bist-ir-top:
-	$(SIGNOFF) run signoff/$(level).toml -D workload=test=bist -D window_start=bist_start_ns -D window_end=bist_end_ns \
+	$(SIGNOFF) run signoff/$(level).toml $(signoff_variant) -D workload=test=bist -D window_start=bist_start_ns -D window_end=bist_end_ns \
 	  --only power,ir -j 4 --out $(BIST_OUT)/$(level)

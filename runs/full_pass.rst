@@ -58,3 +58,14 @@ Sign-off, whole (``signoff run signoff/rcmc_partition.toml -j 6``, 19 min 29 s):
 - record: no ``runs/signoff.csv`` row, which is written once the level passes.
 
 The project's own checks on this run: scan shift passes on all eight chains of 232 to 234 flops (``make check-scan-shift-partition``); the current-density check passes on both activities, every strap and via at most 0.242 of the allowed density under the workload (a Metal1 rail) and 0.216 under the memory BIST (``make bist-ir-partition``, 32.8 mW), with every segment of the drop report matched to a shape; the floorplan check passes every target (56.7% utilization, 862.1 x 1,251.2 um, 1.451:1).
+
+Top
+---
+
+.. image:: images/beryl_rcmc_routed.png
+
+The top was synthesized and placed against the routed partition's views (``make top-views``, commit 9bd7e81): 3,528.96 x 1,632.96 um with the strip at 366.66 um (2.16:1), 19,253 cells placed, eight top chains of 100 to 647 flops. The tree builder put the core registers at a mean 3.69 ns at the slow corner, and a chain of 26 ``sg13g2_buf_4`` on ``axi_aclk`` brought the AXI registers from 0.58 to 3.89 ns; the tree's hold repair still took 1,081 buffers, 559 of them on scan paths between the merger's FIFO entries, whose clock gates the tree balances coarsely. Global route: 8 overflow after 30 iterations, in 8.5 minutes with its repairs.
+
+Detailed routing reached 0 violations in its first pass (25 minutes on 8 threads). Antenna repair then put in 251 diodes, and the reroute fell only from 4,162 to 1,011 violations over nine passes of up to 10 minutes each; it was stopped. The same global route was routed again with antenna repair after routing off (variant ``noant``, 24.7 minutes, 0 violations), which the flow now sets for the top (commit 484d5d2).
+
+The flow's final report then stopped on ``check_power_grid``: every VSS TopMetal2 strap over the partition row was unconnected (PSM-0069). Over the partitions, each rail's straps meet only the partitions' own pins, which the top's grid does not count as its wiring, and pdngen had put a TopMetal1 strap of VDD, but none of VSS, down a channel. ``make eco-top-grid`` (``flow/beryl_rcmc/eco_grid.tcl``) added a TopMetal1 strap of each missing rail down each channel with a via at every crossing of its rail (5 straps, 130 vias) to the final database, into variant ``grid``; both rails then pass ``check_power_grid``, and ORFS reported and streamed it again. The floorplan now adds these straps itself (``flow/beryl_rcmc/channel_straps.tcl``, called from ``taps.tcl``).

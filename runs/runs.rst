@@ -96,3 +96,43 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - not run
      - 
      - Routing round: the partition to GDS, the top to its clock tree
+   * - ci, s23, s30, s40, s52
+     - ``beryl_rcmc``
+     - global route of the placed top, no tree
+     - 
+     - 
+     - 
+     - 57,088; 12,524; 719; 5; 0
+     - not run
+     - 
+     - Top strip height against east-west routing
+   * - base
+     - ``rcmc_partition``
+     - sign-off
+     - -2.735
+     - -56.58
+     - +0.007
+     - 0
+     - 0
+     - 380,560
+     - First full pass
+   * - base
+     - ``beryl_rcmc``
+     - detailed route, stopped in the antenna reroute
+     - 
+     - 
+     - 
+     - 8
+     - 1,011 router markers
+     - 
+     - First full pass
+   * - noant, grid
+     - ``beryl_rcmc``
+     - sign-off
+     - -0.699
+     - -6.48
+     - -0.224 (slow), -0.063 (fast)
+     - 8
+     - not finished
+     - 
+     - First full pass

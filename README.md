@@ -2,35 +2,42 @@
 
 Beryl-RCMC is the range cell migration correction and azimuth compression engine of a spaceborne SAR payload processor, built in IHP SG13G2 for 115 MHz at the slow corner. Corner-turned range-Doppler lines arrive on a 64-bit stream, a distributor deals them to four copies of a hardened partition (`rcmc_partition`), each of which interpolates its line at a migrating read position with a 6-tap sinc filter and multiplies it by a matched-filter reference, and a merger interleaves the four lines by range gate onto a credit-controlled output stream. The top level (`beryl_rcmc`) also holds the per-bin parameter SRAMs, an AXI4-Lite register port, a March C- memory BIST controller and an IEEE 1149.1 TAP. There are 18 SRAMs in all.
 
-![Partition after routing](runs/images/rcmc_partition_routed.png)
+![Top after routing](runs/images/beryl_rcmc_routed.png)
 
-The routed partition: line banks on the west and east edges facing the logic column, the sine/cosine SRAM below the west bank, the coefficient SRAM along the south edge, and the TopMetal1 supply straps (run `base`, commit f7b3441).
+The routed top: four partitions in a row along the south edge with 20.2 um channels, the strip along the north edge with the two parameter SRAMs at its west end, the TopMetal2 supply straps across the die (run `grid`, commit 484d5d2).
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and both levels through placement are in place. The partition is routed to GDS and has had a whole `signoff` run, which fails on setup (-1.194 ns) and slew on one BIST data net and on capacitance at the fill data registers; the top does not yet route, because its strip lacks east-west tracks. RTL freeze is not declared. `signoff/pending` lists every open item with its figure. Figures below come from the runs named in the last column; `runs/runs.rst` lists them.
+The design is **not signed off**. Both levels are routed to GDS and have had a whole `signoff run`, in every mode and corner of the locked limits (`runs/full_pass.rst`): the partition in run `base` (commit 9bd7e81), the top in run `grid` (the top routed from commit 9bd7e81 with antenna repair after routing off, and the channel straps of commit 484d5d2 added by `make eco-top-grid`). Neither level passes: `signoff/pending` lists every open item with its figure, and the table below gives the main ones.
+
+**RTL freeze** is declared at commit e2bbfe1: `rtl/` has not changed since, and a later RTL change needs a reason from a report, a review or a failing test. The outlines are fixed at the figures of the runs above (commit fe07c54): partition 862.08 x 1,251.18 um (1.0786 mm2), top 3,528.96 x 1,632.96 um (5.7627 mm2).
+
+Figures below come from the runs named in the last column; `runs/runs.rst` lists them.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained throughput | at least 1.9 samples per cycle | 1.9864 | bench `test=workload`, commit b9961f4 |
+| Sustained throughput | at least 1.9 samples per cycle | 1.9864 | bench `test=workload` |
 | Group period at steps 1.0 to 2.0 | no gate lost to bank conflicts | 2,062 cycles at every step | bench `test=steps` |
 | Group latency, last line in to first beat out | at most 40 cycles | 28 to 31 cycles | bench `test=credits` and the other runs |
 | Bench on RTL | every run passes | 10 of 10 runs pass at both levels | `signoff run --only bench` |
-| Mutants, top | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff run --only mutants` |
-| Mutants, partition | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | `signoff run --only mutants` |
-| Coverage, lines and branches | 90% each | top 98.4% and 98.0%, partition 98.4% and 96.6% | `signoff run --only coverage` |
-| Setup slack after placement, slow corner | at least -0.43 ns (5% of the period) | partition -0.051 ns, top 0 ns (func) | flow `base` |
-| Partition outline | about 1.6:1 (plan 1.5:1) at 56% utilization | 861.6 x 1,251.2 um, 1.45:1, 56.2% | floorplan check, flow `base` |
-| Top outline | about 2.5:1 (plan 2.3:1), channels at most 25 um | 3,527.0 x 1,549.8 um, 2.28:1, 20.2 um channels | floorplan check, flow `base` |
-| Cells | about 85,000 placed (ceilings 36,000 per partition, 26,000 top) | 25,930 per partition, 19,213 top, 122,933 in all; the plan's size is corrected in runs/sizing_by_taps.rst | flow `base` |
-| Early sign-off (constraints) | lock, sdc, constrained, exceptions pass | pass at both levels | `signoff run --early` on the placed databases |
-| Static IR drop | 1.0% top, 0.6% partition, at the workload's power | partition 0.15% on VDD; top not yet routed | sign-off, run `base` |
-| Current density | under 70% of the technology LEF limit at 1.25 times the workload | partition at most 0.374 of that on the workload and 0.225 under memory BIST on every matched strap and via; one via segment not matched by the script (open) | `scripts/current_density.py` on run `base` |
-| Setup and hold after routing, slow and fast corners | no negative slack in any mode | partition setup -1.194 ns (slow), hold -0.022 ns (fast); top not yet routed | sign-off, run `base` |
-| Slew, capacitance, fanout | Liberty's limits | partition 32 slew and 51 capacitance misses | sign-off, run `base` |
-| DRC, LVS, antennas, routing | clean | partition DRC, LVS, antenna and routing pass; top not yet routed | sign-off, run `base` |
-| Memory BIST on the final netlist | passes through the TAP | passes on the routed partition inside the RTL top | sign-off gatesim, run `base` |
-| Scan shift through every chain | every chain shifts | partition 8 of 8 chains of 233 flops on the routed netlist; top not yet routed | `scripts/scan_shift.py` |
+| Mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `make ci` on a clean clone, RTL of commit e2bbfe1 |
+| Mutants, partition | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | `make ci` on a clean clone, RTL of commit e2bbfe1 |
+| Coverage, lines and branches | 90% each | top 98.4% and 98.0%, partition 98.4% and 96.6% | `make ci`, in CI on every landing |
+| Partition outline | about 1.6:1 (plan 1.5:1) at 56% utilization | 862.1 x 1,251.2 um, 1.451:1, 56.7% | floorplan check, run `base` |
+| Top outline | about 2.5:1 (plan 2.3:1), channels at most 25 um | 3,529.0 x 1,633.0 um, **2.16:1** (missed: the strip needs 366.7 um to route, `runs/top_strip.rst`), 20.2 um channels | floorplan check, run `grid` |
+| Cells | about 85,000 placed (ceilings 36,000 per partition, 26,000 top) | partition 21,168 without buffers and ties (4 x 21,168 = 84,672); top 19,253 placed, buffers included | sign-off size check, floorplan check |
+| Setup after routing, slow corner | no negative slack in any mode | partition -2.735 ns (mixer output sum); top -0.699 ns in func, capture and mbist (AXI write data to the register readback) | sign-off slack |
+| Hold after routing | no negative slack in any mode | partition +0.007 ns (fast); top -0.224 ns (slow), -0.063 ns (fast), partition sample outputs into the strip registers | sign-off slack |
+| Flat timing across the hierarchy | no negative slack | slow: setup -2.735 ns (inside a partition), hold -0.132 ns out of the partitions; fast: setup +1.985 ns, hold -0.065 ns | `make check-flat-timing`, runs `base` and `grid` |
+| Slew, capacitance, fanout | Liberty's limits | partition: at most 3 pins a corner; top: 66 pins over capacitance, 14 over slew | sign-off electrical |
+| Clocks | sign-off's clock slew and port skew | partition: clock slew 227 ps on 4 pins; top: port skew 0.62 ns on one register | sign-off clocks |
+| Static IR drop | 1.0% top, 0.6% partition, at the workload's power | partition 0.169% on VDD; top 0.48% on VDD and 0.37% on VSS, with the partitions drawing only what their views state | sign-off ir |
+| Current density | under 70% of the technology LEF limit at 1.25 times the workload | partition at most 0.242 (workload) and 0.216 (memory BIST) of that; top at most 0.592 and 0.513 | `scripts/current_density.py` |
+| DRC, LVS | clean | partition pass; top DRC had not finished when this was written (its front-end rules were still reading the flat layout after 25 minutes); LVS open until the partition is signed off (11 of its 12 items pass) | sign-off drc, lvs |
+| Antennas, routing | clean | partition pass; top 251 antenna nets (repair after routing is off at the top), routing not finished with the DRC | sign-off antenna, routing |
+| Memory BIST on the final netlist | passes through the TAP | passes at both levels | sign-off gatesim |
+| Scan shift through every chain | every chain shifts | partition 8 of 8 chains, top 40 of 40 (8 top chains and 4 x 8 partition chains) on the final netlists | `make check-scan-shift` |
+| Control outputs after reset | none unknown | 11 of 11 known on the final netlists | `make check-reset-xcheck` |
 
 ## Tools
 
@@ -43,11 +50,15 @@ The test command is `make ci`, which `.ci/run` calls on every landing: the model
 | Target | What it builds |
 | --- | --- |
 | `make partition top` | both levels through placement, the top on the partition's views |
-| `make flow-all` | both levels from RTL to GDS and views (the top's routing does not yet converge) |
+| `make flow-all` | both levels from RTL to GDS and views |
+| `make eco-top-grid VARIANT=v` | the top's channel straps added to variant v's final database, into variant v_grid |
 | `make signoff` | `flow-all`, then `signoff run` at each level and the project's own checks |
+| `make signoff-top SIGNOFF_VARIANT=grid` | the top's whole sign-off run on the recorded variant |
+| `make own-checks` | floorplan, SRAM-reset, scan shift, reset, flat timing and current-density checks on the sign-off runs' results |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make check-floorplan` | the floorplan and scan targets on the placed databases |
 | `make ci` | what CI runs |
+
+`make signoff` has not yet been run end to end from a clean checkout. The recorded runs were made stage by stage on a machine with 15 cores and 48 GiB, flow stages on 8 threads: the partition took 38 minutes from synthesis to its views and 19.5 minutes for its whole sign-off run; the top took 8 minutes to place, 1 minute for its clock tree, 8.5 minutes for global routing, 25 minutes for detailed routing, 4 minutes for the grid ECO, report and GDS, and its whole sign-off run had every check but drc and routing done after 15 minutes, with drc still running 45 minutes in. The stopped antenna reroute and the trials of `runs/top_strip.rst` are not counted.
 
 `build/` is a link to a folder under `/var/cache` on the development machine and is not committed; a clean checkout starts with an empty one.
 
