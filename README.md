@@ -34,7 +34,7 @@ Figures below come from the runs named in the last column; `runs/runs.rst` lists
 | Static IR drop | 1.0% top, 0.6% partition, at the workload's power | partition 0.169% on VDD; top 0.48% on VDD and 0.37% on VSS, with the partitions drawing only what their views state | sign-off ir |
 | Current density | under 70% of the technology LEF limit at 1.25 times the workload | partition at most 0.242 (workload) and 0.216 (memory BIST) of that; top at most 0.592 and 0.513 | `scripts/current_density.py` |
 | DRC, LVS | clean | partition pass; top DRC had not finished when this was written (its front-end rules were still reading the flat layout after 25 minutes); LVS open until the partition is signed off (11 of its 12 items pass) | sign-off drc, lvs |
-| Antennas, routing | clean | partition pass; top 251 antenna nets (repair after routing is off at the top), routing not finished with the DRC | sign-off antenna, routing |
+| Antennas, routing | clean | partition pass; top 251 antenna nets (repair after routing is off at the top), routing passes (0 opens, shorts or router markers) | sign-off antenna, routing |
 | Memory BIST on the final netlist | passes through the TAP | passes at both levels | sign-off gatesim |
 | Scan shift through every chain | every chain shifts | partition 8 of 8 chains, top 40 of 40 (8 top chains and 4 x 8 partition chains) on the final netlists | `make check-scan-shift` |
 | Control outputs after reset | none unknown | 11 of 11 known on the final netlists | `make check-reset-xcheck` |
@@ -58,7 +58,7 @@ The test command is `make ci`, which `.ci/run` calls on every landing: the model
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make ci` | what CI runs |
 
-`make signoff` has not yet been run end to end from a clean checkout. The recorded runs were made stage by stage on a machine with 15 cores and 48 GiB, flow stages on 8 threads: the partition took 38 minutes from synthesis to its views and 19.5 minutes for its whole sign-off run; the top took 8 minutes to place, 1 minute for its clock tree, 8.5 minutes for global routing, 25 minutes for detailed routing, 4 minutes for the grid ECO, report and GDS, and its whole sign-off run had every check but drc and routing done after 15 minutes, with drc still running 45 minutes in. The stopped antenna reroute and the trials of `runs/top_strip.rst` are not counted.
+`make signoff` has not yet been run end to end from a clean checkout. The recorded runs were made stage by stage on a machine with 15 cores and 48 GiB, flow stages on 8 threads: the partition took 38 minutes from synthesis to its views and 19.5 minutes for its whole sign-off run; the top took 8 minutes to place, 1 minute for its clock tree, 8.5 minutes for global routing, 25 minutes for detailed routing, 4 minutes for the grid ECO, report and GDS, and its whole sign-off run had every check but drc done after 15 minutes, with drc still running 45 minutes in. The stopped antenna reroute and the trials of `runs/top_strip.rst` are not counted.
 
 `build/` is a link to a folder under `/var/cache` on the development machine and is not committed; a clean checkout starts with an empty one.
 
