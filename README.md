@@ -8,7 +8,7 @@ The routed top: four partitions in a row along the south edge with 20.2 um chann
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have had a whole `signoff run`, in every mode and corner of the locked limits (`runs/full_pass.rst`): the partition in run `base` (commit 9bd7e81), the top in run `grid` (the top routed from commit 9bd7e81 with antenna repair after routing off, and the channel straps of commit 484d5d2 added by `make eco-top-grid`). Neither level passes: `signoff/pending` lists every open item with its figure, and the table below gives the main ones.
+The design is **not signed off**. Both levels are routed to GDS, and each had a whole `signoff run` in every mode and corner of the locked limits (`runs/full_pass.rst`): the partition in run `base` (commit 9bd7e81), finished; the top in run `grid` (the top routed from commit 9bd7e81 with antenna repair after routing off, and the channel straps of commit 484d5d2 added by `make eco-top-grid`), in which every check but drc had finished when this was written. Neither level passes: `signoff/pending` lists every open item with its figure, and the table below gives the main ones.
 
 **RTL freeze** is declared at commit e2bbfe1: `rtl/` has not changed since, and a later RTL change needs a reason from a report, a review or a failing test. The outlines are fixed at the figures of the runs above (commit fe07c54): partition 862.08 x 1,251.18 um (1.0786 mm2), top 3,528.96 x 1,632.96 um (5.7627 mm2).
 
