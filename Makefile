@@ -20,7 +20,7 @@ top: top-views
 
 # setup: the flow's own settings, as ORFS resolves them, for the scripts run outside it
 FLOW_SETTINGS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES \
-                CONSTRAINTS MAX_ROUTING_LAYER SCAN_CHAINS RCX_RULES FILL_CELLS
+                CONSTRAINTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS RCX_RULES FILL_CELLS
 
 define settings
 	@mkdir -p $(dir $(2))
@@ -46,7 +46,7 @@ $(1)/synth.stamp: flow/common.mk $(wildcard flow/$(2)/config.mk flow/$(2)/synthe
 	rm -f $(1)/1_* $(1)/2_*.odb $(1)/3_*.odb
 	@touch $$@
 
-$(1)/floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(filter-out %/clock.tcl %/post_cts.tcl %/antennas.tcl %/eco.tcl,$(wildcard flow/$(2)/*.tcl)) $(1)/synth.stamp
+$(1)/floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(filter-out %/clock.tcl %/post_cts.tcl %/antennas.tcl %/layers.tcl %/eco.tcl %/eco_grid.tcl,$(wildcard flow/$(2)/*.tcl)) $(1)/synth.stamp
 	rm -f $(1)/2_*.odb $(1)/3_*.odb
 	@touch $$@
 
@@ -128,13 +128,29 @@ PARTITION_ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/rcmc_partition/$(ECO_VAR
 TOP_ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 
+# ECO_REROUTE = all routes every signal net again from its guides; empty
+# routes only the nets that the repair touched
+ECO_REROUTE ?= all
+ECO_ROUTE_TCL_rcmc_partition = flow/global_route.tcl
+ECO_ROUTE_TCL_beryl_rcmc = flow/beryl_rcmc/layers.tcl
+# Antenna repair on the global routes of a full reroute, with a ratio margin
+# in %, when set, and rounds of repair after detailed routing. The top
+# repairs neither way in its ECO: the first stalled in maze routing and the
+# second did not converge in the flow (flow/eco.tcl).
+ECO_ANTENNA_MARGIN_rcmc_partition =
+ECO_ANTENNA_MARGIN_beryl_rcmc =
+ECO_ANTENNA_ROUNDS_rcmc_partition = 3
+ECO_ANTENNA_ROUNDS_beryl_rcmc = 0
+
 define eco
 $(3)/6_final.odb: $(1)/6_final.odb $(1)/settings.tcl flow/eco.tcl flow/$(2)/eco.tcl
 	@mkdir -p $(3)
 	FLOW_SETTINGS=$(1)/settings.tcl ECO_DESIGN=$(1)/6_final.odb ECO_SCRIPT=flow/$(2)/eco.tcl \
-	  ECO_PARASITICS=$(SIGNOFF_OUT)/$(2)/parasitics ECO_RESULTS=$(3) \
+	  ECO_PARASITICS=$$(SIGNOFF_OUT)/$(2)/parasitics ECO_RESULTS=$(3) \
+	  ECO_ROUTE_TCL=$(ECO_ROUTE_TCL_$(2)) ECO_REROUTE=$(ECO_REROUTE) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN_$(2)) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS_$(2)) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl
-	$(ECO_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk do-6_report do-gds
+	cp $(1)/1_2_yosys.v $(1)/1_2_yosys.sdc $(3)/
+	$(ECO_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk PARTITION_VIEWS=$(PARTITION_RESULTS) do-6_report do-gds
 endef
 $(eval $(call eco,$(PARTITION_RESULTS),rcmc_partition,$(PARTITION_ECO_RESULTS)))
 $(eval $(call eco,$(TOP_RESULTS),beryl_rcmc,$(TOP_ECO_RESULTS)))

@@ -59,6 +59,25 @@ proc masters {} {
   return $found
 }
 
+# the flow's routing layers, layer adjustments and incremental-route settings
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(ECO_ROUTE_TCL)
+
+# Hold delay cells that routing left on setup-critical paths become plain
+# buffers, because repair_timing neither removes nor shrinks them, and hold is
+# repaired again after. They are swapped rather than removed, which the
+# incremental global route can't follow.
+proc swap_critical_delay_cells {} {
+  set critical 0
+  foreach cell [get_cells -filter "ref_name =~ sg13g2_dlygate*"] {
+    if {[get_property [get_pins -of_objects $cell -filter "direction == output"] slack_max] < 0} {
+      replace_cell $cell sg13g2_buf_4
+      incr critical
+    }
+  }
+  utl::info FLW 943 "$critical hold delay cells on setup-critical paths made buffers"
+}
+
 slacks "before"
 remove_fillers
 set pins_before [net_pins]
@@ -96,6 +115,10 @@ proc on_edge_pin {net} {
   return 0
 }
 
+# With ECO_REROUTE = all, every signal net loses its wires and is routed
+# again from its guides: an incremental detailed route on the routed
+# partition stalled at 137,000 markers in its first pass (runs/routing_round.rst).
+set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
 set touched 0
 set pins_after [net_pins]
 foreach net [[ord::get_db_block] getNets] {
@@ -103,7 +126,7 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name] && ![on_edge_pin $net]} {
+  if {!$reroute_all && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name] && ![on_edge_pin $net]} {
     continue
   }
   set wire [$net getWire]
@@ -114,10 +137,23 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 942 "$touched nets routed again"
 global_route -end_incremental
+
+# With every wire gone, antennas are repaired on the global routes first
+# (jumpers, then diodes), with a margin, so that the detailed router places
+# their wires from the start: diodes added after detailed routing at the top
+# left 1,011 markers after nine passes (run base). At the top this repair's
+# reroute after its 597 diodes ran in maze routing for over 15 minutes, with
+# and without -allow_congestion, and was stopped (run grid_eco), so the top
+# leaves ECO_ANTENNA_MARGIN empty.
+if {$reroute_all && [info exists ::env(ECO_ANTENNA_MARGIN)] && $::env(ECO_ANTENNA_MARGIN) ne ""} {
+  repair_antennas -iterations 5 -ratio_margin $::env(ECO_ANTENNA_MARGIN) -allow_congestion
+}
 detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1
 
-# long nets routed again can break the antenna rule
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# long nets routed again can break the antenna rule: up to ECO_ANTENNA_ROUNDS
+# rounds of diodes and detailed routing (3 unless set)
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne "" ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1
 }
