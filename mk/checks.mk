@@ -66,11 +66,17 @@ $(FLAT_NETLISTS)/beryl_rcmc.v: $(TOP_NETLIST)
 .PHONY: check-flat-timing check-flat-timing-slow check-flat-timing-fast check-flat-timing-placed
 check-flat-timing: check-flat-timing-slow check-flat-timing-fast
 
+# The top's names that hold a '/' are renamed alike in its netlist and SPEF
+# (scripts/flat_names.py), since OpenSTA's readers spell them differently.
+FLAT_NAMED = $(CHECKS_WORK)/flat_timing/named
 check-flat-timing-slow check-flat-timing-fast: check-flat-timing-%: $(PARTITION_RESULTS)/settings.tcl \
                                               $(filter $(FLAT_NETLISTS)/%,$(FLAT_TOP) $(FLAT_PARTITION))
+	@mkdir -p $(FLAT_NAMED)/$*
+	$(PYTHON) scripts/flat_names.py --netlist $(FLAT_TOP) $(FLAT_NAMED)/$*/beryl_rcmc.v \
+	  $(if $(TOP_PARASITICS),--spef $(TOP_PARASITICS)/$($*_CORNER).spef $(FLAT_NAMED)/$*/beryl_rcmc.spef)
 	FLAT_CORNER=$* FLOW_SETTINGS=$(PARTITION_RESULTS)/settings.tcl FLAT_SDC=constraints/beryl_rcmc.sdc \
-	  FLAT_TOP_NETLIST=$(FLAT_TOP) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION) \
-	  FLAT_TOP_SPEF=$(if $(TOP_PARASITICS),$(TOP_PARASITICS)/$($*_CORNER).spef) \
+	  FLAT_TOP_NETLIST=$(FLAT_NAMED)/$*/beryl_rcmc.v FLAT_PARTITION_NETLIST=$(FLAT_PARTITION) \
+	  FLAT_TOP_SPEF=$(if $(TOP_PARASITICS),$(FLAT_NAMED)/$*/beryl_rcmc.spef) \
 	  FLAT_PARTITION_SPEF=$(if $(TOP_PARASITICS),$(PARTITION_PARASITICS)/$($*_CORNER).spef) \
 	  timeout 3600 $(STA) -no_splash -exit scripts/flat_timing.tcl
 

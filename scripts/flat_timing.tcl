@@ -68,6 +68,47 @@ if {$top_spef ne ""} {
   foreach instance $partitions {
     read_parasitics $partition_spef -path [get_full_name $instance]
   }
+  # every driver's net must carry its parasitics: a name that the SPEF and
+  # the netlist spell differently leaves its net without them, which makes
+  # the timing look better than it is
+  # (a driver with no load, such as a clock tree's dummy load cell, has no
+  # wire and is not counted)
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    stop "$mode $corner parasitics" "report_parasitic_annotation not understood"
+  }
+  set unannotated 0
+  set unloaded 0
+  set section ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$section ne "unannotated" || $name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      stop "$mode $corner parasitics" "unannotated driver $name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr unannotated
+      if {$unannotated <= 5} {
+        puts "  unannotated: $name"
+      }
+    } else {
+      incr unloaded
+    }
+  }
+  if {$unannotated + $unloaded != $listed} {
+    stop "$mode $corner parasitics" "$listed unannotated drivers reported, [expr {$unannotated + $unloaded}] read"
+  }
+  report "$mode $corner parasitics" "$unannotated loaded drivers unannotated, $partial partly" [expr {$unannotated + $partial == 0}]
   set ::clock_tree_built 1
   set basis "extracted parasitics, propagated clocks"
 } else {
