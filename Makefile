@@ -117,19 +117,16 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 
-# ECO: a round of repair on the final database, with sign-off's parasitics
-# when a sign-off run has left them, into a variant of its own, which ORFS
-# then reports and streams. A level whose ECO is on releases the ECO's
-# database: its views, GDS and hand-off come from there.
-PARTITION_ECO = 0
-TOP_ECO = 0
-ECO_VARIANT = $(VARIANT)_eco
-PARTITION_ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/rcmc_partition/$(ECO_VARIANT)
-TOP_ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(ECO_VARIANT)
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
-
-# ECO_REROUTE = all routes every signal net again from its guides; empty
-# routes only the nets that the repair touched
+# ECO rounds (flow/eco.tcl) on a level's final database. A round reads
+# variant ECO_FROM and sign-off's parasitics of it, which a sign-off run of
+# the parasitics check alone writes under ECO_SIGNOFF, repairs slew,
+# capacitance, setup and hold at both corners, routes again and writes
+# variant ECO_TO, which ORFS then reports and streams. ECO_REROUTE = all
+# routes every signal net again from its guides; empty routes only the nets
+# whose pins the repair changed, and those on ports and macro pins.
+ECO_FROM ?= $(VARIANT)
+ECO_TO ?= $(ECO_FROM)_eco
+ECO_SIGNOFF ?= build/signoff_eco
 ECO_REROUTE ?= all
 ECO_ROUTE_TCL_rcmc_partition = flow/global_route.tcl
 ECO_ROUTE_TCL_beryl_rcmc = flow/beryl_rcmc/layers.tcl
@@ -141,23 +138,47 @@ ECO_ANTENNA_MARGIN_rcmc_partition =
 ECO_ANTENNA_MARGIN_beryl_rcmc =
 ECO_ANTENNA_ROUNDS_rcmc_partition = 3
 ECO_ANTENNA_ROUNDS_beryl_rcmc = 0
+# the top's options of run grid_eco3, off in the release (flow/beryl_rcmc/eco.tcl)
+ECO_OUTPUT_SLEW ?=
+ECO_DESIGN_MARGIN ?=
 
-define eco
-$(3)/6_final.odb: $(1)/6_final.odb $(1)/settings.tcl flow/eco.tcl flow/$(2)/eco.tcl
-	@mkdir -p $(3)
-	FLOW_SETTINGS=$(1)/settings.tcl ECO_DESIGN=$(1)/6_final.odb ECO_SCRIPT=flow/$(2)/eco.tcl \
-	  ECO_PARASITICS=$$(SIGNOFF_OUT)/$(2)/parasitics ECO_RESULTS=$(3) \
-	  ECO_ROUTE_TCL=$(ECO_ROUTE_TCL_$(2)) ECO_REROUTE=$(ECO_REROUTE) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN_$(2)) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS_$(2)) \
+# $(1) level, $(2) the flow variant's results (settings and synthesis netlist)
+define eco_round
+	@mkdir -p $(WORK_HOME)/results/ihp-sg13g2/$(1)/$(ECO_TO)
+	$(SIGNOFF) run signoff/$(1).toml -D variant=$(ECO_FROM) --only parasitics -j 3 --out $(ECO_SIGNOFF)/$(ECO_FROM)/$(1)
+	FLOW_SETTINGS=$(2)/settings.tcl ECO_DESIGN=$(WORK_HOME)/results/ihp-sg13g2/$(1)/$(ECO_FROM)/6_final.odb \
+	  ECO_SCRIPT=flow/$(1)/eco.tcl ECO_PARASITICS=$(ECO_SIGNOFF)/$(ECO_FROM)/$(1)/parasitics \
+	  ECO_RESULTS=$(WORK_HOME)/results/ihp-sg13g2/$(1)/$(ECO_TO) ECO_ROUTE_TCL=$(ECO_ROUTE_TCL_$(1)) ECO_REROUTE=$(ECO_REROUTE) \
+	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN_$(1)) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS_$(1)) \
+	  ECO_OUTPUT_SLEW=$(ECO_OUTPUT_SLEW) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl
-	cp $(1)/1_2_yosys.v $(1)/1_2_yosys.sdc $(3)/
-	$(ECO_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk PARTITION_VIEWS=$(PARTITION_RESULTS) do-6_report do-gds
+	cp $(2)/1_2_yosys.v $(2)/1_2_yosys.sdc $(WORK_HOME)/results/ihp-sg13g2/$(1)/$(ECO_TO)/
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_TO) NUM_CORES=$(NUM_CORES) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PARTITION_VIEWS=$(PARTITION_RESULTS) do-6_report do-gds
 endef
-$(eval $(call eco,$(PARTITION_RESULTS),rcmc_partition,$(PARTITION_ECO_RESULTS)))
-$(eval $(call eco,$(TOP_RESULTS),beryl_rcmc,$(TOP_ECO_RESULTS)))
 
-.PHONY: eco-partition eco-top
-eco-partition: $(PARTITION_ECO_RESULTS)/6_final.odb
-eco-top: $(TOP_ECO_RESULTS)/6_final.odb
+.PHONY: eco-round-partition eco-round-top
+eco-round-partition: $(PARTITION_RESULTS)/settings.tcl
+	$(call eco_round,rcmc_partition,$(PARTITION_RESULTS))
+
+eco-round-top: $(TOP_RESULTS)/settings.tcl
+	$(call eco_round,beryl_rcmc,$(TOP_RESULTS))
+
+# The top's release: two rounds on its routed database, the first routing
+# every net again, the second only the nets that it touches (runs grid_eco
+# and grid_eco2). The partition releases its flow variant: its rounds
+# (runs base_eco, eco2, eco3) changed its abstract's obstructions, and the
+# top is routed against the flow variant's.
+TOP_RELEASE_VARIANT = $(VARIANT)_eco2
+TOP_RELEASE = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(TOP_RELEASE_VARIANT)
+PARTITION_RELEASE = $(PARTITION_RESULTS)
+
+$(TOP_RELEASE)/6_final.odb: $(TOP_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory eco-round-top ECO_FROM=$(VARIANT) ECO_TO=$(VARIANT)_eco ECO_REROUTE=all
+	$(MAKE) --no-print-directory eco-round-top ECO_FROM=$(VARIANT)_eco ECO_TO=$(TOP_RELEASE_VARIANT) ECO_REROUTE=
+
+.PHONY: top-release
+top-release: $(TOP_RELEASE)/6_final.odb
 
 # Grid ECO: the top's channel straps (flow/beryl_rcmc/channel_straps.tcl),
 # added to a final database whose grid was built before the floorplan stage
@@ -179,9 +200,6 @@ eco-top-grid: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/settings.tcl
 	rm -f $(TOP_GRID_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(GRID_VARIANT) NUM_CORES=$(NUM_CORES) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/beryl_rcmc/config.mk PARTITION_VIEWS=$(PARTITION_RESULTS) do-6_report do-gds
-
-PARTITION_RELEASE = $(if $(filter 1,$(PARTITION_ECO)),$(PARTITION_ECO_RESULTS),$(PARTITION_RESULTS))
-TOP_RELEASE = $(if $(filter 1,$(TOP_ECO)),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
 
 # Views of each level, beside its flow results: LEF, Liberty written one
 # corner a session, and GDS, from the released database and its parasitics.

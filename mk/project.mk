@@ -89,12 +89,15 @@ signoff: flow-all
 # configuration's own, base)
 SIGNOFF_VARIANT ?=
 signoff_variant = $(if $(SIGNOFF_VARIANT),-D variant=$(SIGNOFF_VARIANT))
+variant_of_rcmc_partition = $(signoff_variant)
+variant_of_beryl_rcmc = -D variant=$(or $(SIGNOFF_VARIANT),$(TOP_RELEASE_VARIANT))
 
 signoff-partition:
 	$(SIGNOFF) run signoff/rcmc_partition.toml $(signoff_variant) -j $(SIGNOFF_RUN_JOBS)
 
+# the top's sign-off reads its released variant unless SIGNOFF_VARIANT names another
 signoff-top:
-	$(SIGNOFF) run signoff/beryl_rcmc.toml $(signoff_variant) -j $(SIGNOFF_RUN_JOBS)
+	$(SIGNOFF) run signoff/beryl_rcmc.toml -D variant=$(or $(SIGNOFF_VARIANT),$(TOP_RELEASE_VARIANT)) -j $(SIGNOFF_RUN_JOBS)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -109,5 +112,5 @@ own-checks:
 .PHONY: bist-ir-partition bist-ir-top
 bist-ir-partition bist-ir-top: level = $(if $(findstring partition,$@),rcmc_partition,beryl_rcmc)
 bist-ir-partition bist-ir-top:
-	$(SIGNOFF) run signoff/$(level).toml $(signoff_variant) -D workload=test=bist -D window_start=bist_start_ns -D window_end=bist_end_ns \
+	$(SIGNOFF) run signoff/$(level).toml $(variant_of_$(level)) -D workload=test=bist -D window_start=bist_start_ns -D window_end=bist_end_ns \
 	  --only power,ir -j 4 --out $(BIST_OUT)/$(level)

@@ -133,6 +133,66 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - -6.48
      - -0.224 (slow), -0.063 (fast)
      - 8
-     - not finished
+     - error: decks killed for memory; front-end and well decks 0 markers
+     - 500,364
+     - First full pass; ECO rounds on the routed levels
+   * - base_eco
+     - ``rcmc_partition``
+     - ECO round, sign-off
+     - -1.409
+     - -46.4
+     - +0.029
      - 
-     - First full pass
+     - 0
+     - 381,360
+     - ECO rounds on the routed levels
+   * - eco2
+     - ``rcmc_partition``
+     - ECO round, sign-off
+     - -1.435
+     - -41.98
+     - +0.001
+     - 
+     - 0
+     - 381,692
+     - ECO rounds on the routed levels
+   * - eco3
+     - ``rcmc_partition``
+     - ECO round, sign-off
+     - -1.776
+     - -38.07
+     - +0.037
+     - 
+     - 0
+     - 382,056
+     - ECO rounds on the routed levels
+   * - grid_eco
+     - ``beryl_rcmc``
+     - ECO round, sign-off without drc
+     - -1.316
+     - -5.78
+     - +0.019
+     - 
+     - not run
+     - 501,565
+     - ECO rounds on the routed levels
+   * - grid_eco2
+     - ``beryl_rcmc``
+     - ECO round, sign-off without drc (release)
+     - -0.095
+     - -0.15
+     - -0.0007
+     - 
+     - not run
+     - 501,662
+     - ECO rounds on the routed levels
+   * - grid_eco3
+     - ``beryl_rcmc``
+     - ECO round, sign-off without drc (not released)
+     - -1.105
+     - -2.72
+     - see record
+     - 
+     - not run
+     - see record
+     - ECO rounds on the routed levels
