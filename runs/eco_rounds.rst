@@ -29,6 +29,15 @@ Command: ``make signoff-top SIGNOFF_VARIANT=grid SIGNOFF_RUN_JOBS=8``, started a
   - A run of drc alone at ``-j 1`` (``--only drc --out build/signoff/beryl_rcmc_drc``) runs the extra rules as one deck. That deck grew to 44.6 GB and was killed as well (``Out of memory: Killed process 15169 (klayout.bin) ... anon-rss:44630760kB``).
   - The top's drc therefore cannot finish on this machine. The item is pending with a reason that starts with 'tool:'.
 
+A stand-in of the project's own, ``make check-top-drc`` (``scripts/kit_drc.py``), runs the kit's main deck ``ihp-sg13g2.drc`` as shipped, in KLayout's tiling mode (500 um tiles), on the top's released GDS.
+
+- It fails on a bad input: two Metal1 shapes 0.10 um apart fail on M1.b (``make check-kit-drc-case``, in CI).
+- On ``grid_eco2`` it was started at 18:47 with 8 threads:
+  - about 10 minutes reading layers;
+  - 25 minutes of derivations and connectivity;
+  - at 19:33, 27 rules run (through Gat.g) at 16 GB.
+- It had not finished when this record was written. There is no drc result for the top yet, from sign-off or from the stand-in.
+
 Partition: three rounds, every net routed again
 ------------------------------------------------
 

@@ -38,7 +38,7 @@ Figures below come from the runs named in the last column; `runs/runs.rst` lists
 | Clocks | sign-off's clock slew and port skew | partition: clock slew 227 ps on 4 pins (passes in ECO round `eco3`, not released); top: port skew 0.72 ns on one register | sign-off clocks, runs `base` and `grid_eco2` |
 | Static IR drop | 1.0% top, 0.6% partition, at the workload's power | partition 0.169% on VDD; top 0.49% on VDD, with the partitions drawing only what their views state | sign-off ir, runs `base` and `grid_eco2` |
 | Current density | under 70% of the technology LEF limit at 1.25 times the workload | partition at most 0.242 (workload) and 0.216 (memory BIST) of that; top at most 0.597 and 0.520 | `scripts/current_density.py`, runs `base` and `grid_eco2` |
-| DRC, LVS | clean | partition pass; top DRC cannot finish on this machine: its decks were killed for memory (the extra rules at 44.6 GB), and the front-end and well decks that finished found 0 markers (run `grid`); top LVS open until the partition is signed off | sign-off drc, lvs |
+| DRC, LVS | clean | partition pass; top DRC cannot finish on this machine: sign-off's decks were killed for memory (the extra rules at 44.6 GB), and the front-end and well decks that finished found 0 markers (run `grid`); the stand-in `make check-top-drc` had not finished on `grid_eco2` (27 rules in 46 minutes); top LVS open until the partition is signed off | sign-off drc, lvs, `make check-top-drc` |
 | Antennas, routing | clean | partition pass; top 268 antenna nets (the top repairs no antennas after routing), routing passes (0 opens, shorts or router markers) | sign-off antenna, routing, run `grid_eco2` |
 | Memory BIST on the final netlist | passes through the TAP | passes at both levels | sign-off gatesim |
 | Scan shift through every chain | every chain shifts | partition 8 of 8 chains, top 40 of 40 (8 top chains and 4 x 8 partition chains) on the final netlists | `make check-scan-shift`, runs `base` and `grid_eco2` |
@@ -61,7 +61,7 @@ The test command is `make ci`, which `.ci/run` calls on every landing: the model
 | `make top-release` | the top's two ECO rounds on its routed variant, into variant `VARIANT_eco2`, the top's release |
 | `make signoff` | `flow-all`, then `signoff run` at each level and the project's own checks |
 | `make signoff-top SIGNOFF_VARIANT=grid_eco2` | the top's whole sign-off run on the recorded release (without `SIGNOFF_VARIANT`, on `VARIANT_eco2`) |
-| `make own-checks` | floorplan, SRAM-reset, scan shift, reset, flat timing and current-density checks on the sign-off runs' results |
+| `make own-checks` | floorplan, SRAM-reset, scan shift, reset, flat timing and current-density checks on the sign-off runs' results, and the kit's DRC deck on the top in tiling mode (`make check-top-drc`, standing in for sign-off's drc at the top) |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make ci` | what CI runs |
 
