@@ -121,7 +121,23 @@ proc on_edge_pin {net} {
 set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
 set touched 0
 set pins_after [net_pins]
-foreach net [[ord::get_db_block] getNets] {
+# A round whose repair changed no net leaves the routed wiring as it is: at
+# the top, routing the port and partition nets again alone stalled the
+# detailed router at 615 markers (run csa)
+set changed 0
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    incr changed
+  }
+}
+dict for {name pins} $pins_before {
+  if {![dict exists $pins_after $name]} {
+    incr changed
+  }
+}
+set route_again [expr {$reroute_all || $changed > 0}]
+utl::info FLW 946 "$changed nets changed by the repair"
+foreach net [expr {$route_again ? [[ord::get_db_block] getNets] : {}}] {
   set name [$net getName]
   if {[$net isSpecial]} {
     continue
@@ -148,12 +164,16 @@ global_route -end_incremental
 if {$reroute_all && [info exists ::env(ECO_ANTENNA_MARGIN)] && $::env(ECO_ANTENNA_MARGIN) ne ""} {
   repair_antennas -iterations 5 -ratio_margin $::env(ECO_ANTENNA_MARGIN) -allow_congestion
 }
-detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1
+if {$route_again} {
+  detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1
+} else {
+  utl::info FLW 947 "no net changed: the routed wiring stands"
+}
 
 # long nets routed again can break the antenna rule: up to ECO_ANTENNA_ROUNDS
 # rounds of diodes and detailed routing (3 unless set)
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne "" ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+for {set round 0} {$route_again && $round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1
 }

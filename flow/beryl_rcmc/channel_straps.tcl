@@ -33,6 +33,24 @@ proc channel_straps_tm1_shapes {block x0 x1 y0 y1} {
   return $found
 }
 
+# TopMetal1-TopMetal2 via arrays of the rail's own: {xmin ymin xmax ymax}
+proc channel_straps_rail_vias {net tm2} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || $via eq "" || [$via getTopLayer] ne $tm2} {
+        continue
+      }
+      lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $found
+}
+
 proc channel_straps {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -53,6 +71,21 @@ proc channel_straps {} {
   if {$via eq ""} {
     error "channel_straps: no TopMetal1-TopMetal2 via of pdngen's in the database"
   }
+  # the array's half width, from one that pdngen placed, and TopVia2's spacing
+  set via_half_width ""
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {$via_half_width eq "" && [$box isVia] && [$box getBlockVia] eq $via} {
+          set via_half_width [expr {([$box xMax] - [$box xMin]) / 2}]
+        }
+      }
+    }
+  }
+  if {$via_half_width eq ""} {
+    error "channel_straps: pdngen placed no [$via getName]"
+  }
+  set via_spacing [ord::microns_to_dbu 1.06]
 
   set partitions {}
   foreach inst [$block getInsts] {
@@ -129,17 +162,51 @@ proc channel_straps {} {
       set swire [odb::dbSWire_create $net ROUTED]
       odb::dbSBox_create $swire $tm1 $slot $y0 [expr {$slot + $width}] $y1 STRIPE
       set center [expr {$slot + $width / 2}]
+      set rail_vias [channel_straps_rail_vias $net $tm2]
       set vias 0
+      set joined 0
       foreach strap $straps {
         lassign $strap sy0 sy1
-        if {$sy0 >= $y0 && $sy1 <= $y1} {
-          odb::dbSBox_create $swire $via $center [expr {($sy0 + $sy1) / 2}] STRIPE
-          incr vias
+        if {$sy0 < $y0 || $sy1 > $y1} {
+          continue
         }
+        # An array of the rail's own within TopVia2's 1.06 um spacing of this
+        # one: where it stands on TopMetal1 that overlaps the new strap, the
+        # two are one metal and this crossing needs no array of its own (run
+        # grid_eco2's drc found them 0.86 um apart east of u_part0); an array
+        # on metal apart from the strap is a fault of the floorplan
+        set cy [expr {($sy0 + $sy1) / 2}]
+        set ax0 [expr {$center - $via_half_width}]
+        set ax1 [expr {$center + $via_half_width}]
+        set near ""
+        foreach box $rail_vias {
+          lassign $box bx0 by0 bx1 by1
+          if {$by1 <= $sy0 || $by0 >= $sy1} {
+            continue
+          }
+          if {$bx0 < $ax1 + $via_spacing && $bx1 > $ax0 - $via_spacing} {
+            set near $box
+            break
+          }
+        }
+        if {$near ne ""} {
+          lassign $near bx0 by0 bx1 by1
+          if {$bx1 > $slot && $bx0 < $slot + $width} {
+            incr joined
+            continue
+          }
+          error [format "channel_straps: the %s strap at %.2f um would put its via %.2f um from another of its rail" \
+            $name [ord::dbu_to_microns $slot] [ord::dbu_to_microns [expr {max($bx0 - $ax1, $ax0 - $bx1)}]]]
+        }
+        odb::dbSBox_create $swire $via $center $cy STRIPE
+        incr vias
+      }
+      if {$vias + $joined == 0} {
+        error "channel_straps: the $name strap at [ord::dbu_to_microns $slot] um meets no TopMetal2 strap of its rail"
       }
       incr added
-      utl::info FLW 940 [format "%s strap down the channel at %.2f um, %.2f to %.2f um, %d vias" $name \
-        [ord::dbu_to_microns $slot] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1] $vias]
+      utl::info FLW 940 [format "%s strap down the channel at %.2f um, %.2f to %.2f um, %d vias, %d crossings through a strap of its rail" $name \
+        [ord::dbu_to_microns $slot] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1] $vias $joined]
     }
   }
   return $added
