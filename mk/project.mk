@@ -76,15 +76,31 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off: both levels rebuilt to GDS, then the command at each
-# level, the partition first, then the project's own checks on the results
+# the whole sign-off: both levels rebuilt to GDS, the command at each level
+# and the project's own checks on the results. The partition's sign-off runs
+# on 4 jobs beside the top's flow (8 threads), and the top's after both, since
+# its LVS takes the partition's clean run as the partitions' proof. Every
+# step runs even when one before it fails, and the target fails at the end
+# if any did; the partition's log is build/logs/signoff_partition.log.
 SIGNOFF_RUN_JOBS ?= 8
+SIGNOFF_PARTITION_JOBS ?= 4
+SIGNOFF_LOGS = build/logs
 
 .PHONY: signoff signoff-partition signoff-top own-checks
-signoff: flow-all
-	$(MAKE) --no-print-directory signoff-partition
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory own-checks
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory partition-views
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-partition SIGNOFF_RUN_JOBS=$(SIGNOFF_PARTITION_JOBS) \
+	  > $(SIGNOFF_LOGS)/signoff_partition.log 2>&1 & partition=$$!; \
+	$(MAKE) --no-print-directory top-views || failed="$$failed top-flow"; \
+	wait $$partition || failed="$$failed signoff-partition"; \
+	echo "== signoff-partition (build/logs/signoff_partition.log)"; tail -n 2 $(SIGNOFF_LOGS)/signoff_partition.log; \
+	case "$$failed" in *top-flow*) echo "signoff-top not run: the top's flow failed";; \
+	  *) $(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top";; esac; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # SIGNOFF_VARIANT names the flow variant that sign-off reads (default: each
 # level's release)
