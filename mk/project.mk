@@ -77,28 +77,39 @@ ci:
 	test $$failed -eq 0
 
 # the whole sign-off: both levels rebuilt to GDS, the command at each level
-# and the project's own checks on the results. The partition's sign-off runs
-# on 4 jobs beside the top's flow (8 threads), and the top's after both, since
-# its LVS takes the partition's clean run as the partitions' proof. Every
-# step runs even when one before it fails, and the target fails at the end
-# if any did; the partition's log is build/logs/signoff_partition.log.
+# and the project's own checks on the results. Beside the top's flow (8
+# threads) run the partition's sign-off and its power and drop under memory
+# BIST (4 jobs); beside the top's sign-off run the strict antenna deck on the
+# top's GDS and the top's BIST power and drop. The top's sign-off comes after
+# the partition's, since its LVS takes the partition's clean run as the
+# partitions' proof, and the other own checks read both sign-off runs. Every
+# step runs even when one before it fails, the target fails at the end if
+# any did, and the background steps' logs are in build/logs.
 SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_PARTITION_JOBS ?= 4
 SIGNOFF_LOGS = build/logs
+OWN_CHECKS ?= check-floorplan check-sram-reset check-scan-shift check-reset-xcheck check-flat-timing check-current-density \
+              check-top-antenna
 
 .PHONY: signoff signoff-partition signoff-top own-checks
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory partition-views
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-partition SIGNOFF_RUN_JOBS=$(SIGNOFF_PARTITION_JOBS) \
-	  > $(SIGNOFF_LOGS)/signoff_partition.log 2>&1 & partition=$$!; \
+	( $(MAKE) --no-print-directory signoff-partition SIGNOFF_RUN_JOBS=$(SIGNOFF_PARTITION_JOBS) > $(SIGNOFF_LOGS)/signoff_partition.log 2>&1; \
+	  status=$$?; $(MAKE) --no-print-directory bist-ir-partition > $(SIGNOFF_LOGS)/bist_ir_partition.log 2>&1 || status=1; exit $$status ) & \
+	partition=$$!; \
 	$(MAKE) --no-print-directory top-views || failed="$$failed top-flow"; \
 	wait $$partition || failed="$$failed signoff-partition"; \
-	echo "== signoff-partition (build/logs/signoff_partition.log)"; tail -n 2 $(SIGNOFF_LOGS)/signoff_partition.log; \
-	case "$$failed" in *top-flow*) echo "signoff-top not run: the top's flow failed";; \
-	  *) $(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top";; esac; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	echo "== signoff-partition ($(SIGNOFF_LOGS)/signoff_partition.log)"; tail -n 2 $(SIGNOFF_LOGS)/signoff_partition.log; \
+	case "$$failed" in *top-flow*) echo "signoff-top not run: the top's flow failed"; failed="$$failed signoff-top";; \
+	  *) $(MAKE) --no-print-directory check-top-antenna > $(SIGNOFF_LOGS)/check_top_antenna.log 2>&1 & antenna=$$!; \
+	     $(MAKE) --no-print-directory bist-ir-top > $(SIGNOFF_LOGS)/bist_ir_top.log 2>&1 & bist=$$!; \
+	     $(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
+	     wait $$bist || failed="$$failed bist-ir-top"; \
+	     wait $$antenna || failed="$$failed check-top-antenna"; \
+	     echo "== check-top-antenna ($(SIGNOFF_LOGS)/check_top_antenna.log)"; tail -n 3 $(SIGNOFF_LOGS)/check_top_antenna.log;; esac; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(filter-out check-top-antenna,$(OWN_CHECKS))" || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -117,8 +128,7 @@ signoff-top:
 
 own-checks:
 	@passed=0; failed=0; \
-	for check in check-floorplan check-sram-reset check-scan-shift check-reset-xcheck check-flat-timing check-current-density \
-	             check-top-antenna; do \
+	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$check"; fi; \
 	done; \
