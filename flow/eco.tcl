@@ -164,8 +164,15 @@ global_route -end_incremental
 if {$reroute_all && [info exists ::env(ECO_ANTENNA_MARGIN)] && $::env(ECO_ANTENNA_MARGIN) ne ""} {
   repair_antennas -iterations 5 -ratio_margin $::env(ECO_ANTENNA_MARGIN) -allow_congestion
 }
+# ECO_DROUTE_END_ITER, when set, ends the detailed router after that many
+# passes, so that a round that does not converge ends with its markers in
+# the report instead of running on (run csa: 615 markers after seven passes)
+set route_limit {}
+if {[info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) ne ""} {
+  set route_limit [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
+}
 if {$route_again} {
-  detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1 {*}$route_limit
 } else {
   utl::info FLW 947 "no net changed: the routed wiring stands"
 }
@@ -175,7 +182,7 @@ if {$route_again} {
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne "" ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 for {set round 0} {$route_again && $round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1 {*}$route_limit
 }
 
 filler_placement $::env(FILL_CELLS)
