@@ -70,6 +70,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "rcmc_partition"
 lef = "build/flow/results/ihp-sg13g2/rcmc_partition/$partition/rcmc_partition.lef"
+gds = "build/flow/results/ihp-sg13g2/rcmc_partition/$partition/rcmc_partition.gds"
 lib = { slow = "build/flow/results/ihp-sg13g2/rcmc_partition/$partition/rcmc_partition_slow.lib", typical = "build/flow/results/ihp-sg13g2/rcmc_partition/$partition/rcmc_partition_typ.lib", fast = "build/flow/results/ihp-sg13g2/rcmc_partition/$partition/rcmc_partition_fast.lib" }
 
 # scan ports, half the mission period each way
