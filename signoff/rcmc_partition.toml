@@ -28,11 +28,11 @@ stage = "layout"
 reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
 
 # the partition at its own pins, for what the top never drives there: grp_len
-# changing after grp_start
+# changing after grp_start, and a group started just after a grp_clear
 [[extra_bench]]
 top = "rcmc_partition_tb"
 files = ["tb/rcmc_partition_tb.sv"]
-plusargs = ["+test=grp_len"]
+plusargs = ["+test=grp_len", "+test=clear_preload"]
 
 # Synthesis recodes the gate sequencer's state machine one-hot and merges
 # registers of equal next state, such as each BIST fail flag with its

@@ -126,14 +126,14 @@ module rcmc_partition_tb;
     return 16'(value);
   endfunction
 
-  // only the last tap is set, to 0.5, and the reference is cosine 32767 and
-  // sine 0, so gate g returns half of sample g + TAPS/2, rounded twice
-  function automatic logic [31:0] expected(int gate, int line_len);
+  // only one tap is set, to 0.5, and the reference is cosine 32767 and sine
+  // 0, so gate g returns half of sample g - TAPS/2 + 1 + tap, rounded twice
+  function automatic logic [31:0] expected(int gate, int line_len, int tap = TAPS - 1);
     int index;
     logic signed [15:0] x [2];
     logic signed [15:0] y [2];
     logic signed [15:0] z [2];
-    index = gate + TAPS / 2;
+    index = gate - TAPS / 2 + 1 + tap;
     {x[1], x[0]} = index < line_len ? sample(index) : 32'd0;
     for (int part = 0; part < 2; part++) begin
       y[part] = saturate((1024 * longint'(x[part]) + 1024) >>> 11);
@@ -218,12 +218,74 @@ module rcmc_partition_tb;
                        received[group_base + g], expected(g, GATES)));
   endtask
 
+  // A group is cleared as its preload begins, and the next group starts on a
+  // one-word line two cycles after the clear. Tap TAPS/2 - 1 is set, so gates
+  // 0 and 1 return the new line's samples 0 and 1 and the rest are zero.
+  task automatic clear_in_preload();
+    localparam int SHORT_WORDS = 1;
+    localparam int TAP = TAPS / 2 - 1;
+
+    table_write(1'b0, 9'd0, 48'(1024) << (12 * TAP));
+    table_write(1'b0, 9'd1, '0);
+    table_write(1'b1, 9'd0, 48'h0000_7FFF);
+
+    fill_line();
+    @(negedge clk);
+    grp_start = 1'b1;
+    @(negedge clk);
+    grp_start = 1'b0;
+    grp_clear = 1'b1;
+    @(negedge clk);
+    grp_clear = 1'b0;
+
+    // short line, with its parameters beside the first word
+    prm_valid = 1'b1;
+    prm_offset_start = '0;
+    prm_offset_step = 24'h002000;
+    prm_phase_start = '0;
+    prm_phase_step = '0;
+    for (int w = 0; w < SHORT_WORDS; w++) begin
+      fill_valid = 1'b1;
+      fill_data = {sample(2 * w + 1), sample(2 * w)};
+      fill_done = (w == SHORT_WORDS - 1);
+      @(negedge clk);
+      prm_valid = 1'b0;
+    end
+    fill_valid = 1'b0;
+    fill_done = 1'b0;
+
+    group_base = count;
+    grp_start = 1'b1;
+    @(negedge clk);
+    grp_start = 1'b0;
+    while (count < group_base + GATES)
+      @(negedge clk);
+    repeat (4)
+      @(negedge clk);
+    if (count != GATES)
+      fail($sformatf("%0d samples after the clear, expected %0d", count, GATES));
+    for (int g = 0; g < GATES; g++)
+      if (received[g] !== expected(g, 2 * SHORT_WORDS, TAP))
+        fail($sformatf("gate %0d after a clear in the preload gives %h, expected %h", g,
+                       received[g], expected(g, 2 * SHORT_WORDS, TAP)));
+  endtask
+
   initial begin
+    string test = "grp_len";
+
+    void'($value$plusargs("test=%s", test));
     repeat (6)
       @(negedge clk);
     rst_n = 1'b1;
     repeat (4)
       @(negedge clk);
+
+    if (test == "clear_preload") begin
+      clear_in_preload();
+      if (!failed)
+        $display("BENCH PASS");
+      $finish;
+    end
 
     // every position is whole, so only phase 0 is read
     table_write(1'b0, 9'd0, '0);
