@@ -46,7 +46,7 @@ $(1)/synth.stamp: flow/common.mk $(wildcard flow/$(2)/config.mk flow/$(2)/synthe
 	rm -f $(1)/1_* $(1)/2_*.odb $(1)/3_*.odb
 	@touch $$@
 
-$(1)/floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(filter-out %/clock.tcl %/post_cts.tcl %/antennas.tcl %/layers.tcl %/eco.tcl %/eco_grid.tcl,$(wildcard flow/$(2)/*.tcl)) $(1)/synth.stamp
+$(1)/floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(filter-out %/clock.tcl %/post_cts.tcl %/antennas.tcl %/long_net_diodes.tcl %/post_global_route.tcl %/layers.tcl %/eco.tcl %/eco_grid.tcl,$(wildcard flow/$(2)/*.tcl)) $(1)/synth.stamp
 	rm -f $(1)/2_*.odb $(1)/3_*.odb
 	@touch $$@
 
