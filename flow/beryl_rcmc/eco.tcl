@@ -58,6 +58,74 @@ if {[info exists ::env(ECO_OUTPUT_SLEW)] && $::env(ECO_OUTPUT_SLEW) ne ""} {
 # the tree's estimate missed on one leaf in run grid_eco2
 balance_port_registers core_clk 0.3
 
+# With sign-off's parasitics read, repair_design counts a net over its
+# capacitance or slew limit as mended without a change, because it cannot
+# estimate the wires of a split annotated net (run csa2: four fill-data nets
+# of about 1 mm at 0.78 fF/um, up to 778 fF against 600). Each such net gets
+# a buffer halfway to its farthest load, which takes the loads beyond that
+# point, and a diode beside it for the wire that now ends at its input.
+proc split_overloaded_nets {cell} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  with_output_to_variable report {
+    report_check_types -max_capacitance -max_slew -violators
+  }
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin]} {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      utl::warn FLW 948 "$name: no cell drives it, so it is left for repair_design"
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set far 0
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+      if {abs($x - $x0) + abs($y - $y0) == $far} {
+        lassign [list $x $y] far_x far_y
+      }
+    }
+    set mid_x [expr {($x0 + $far_x) / 2}]
+    set mid_y [expr {($y0 + $far_y) / 2}]
+    set beyond {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      if {abs($x - $x0) + abs($y - $y0) > $far / 2} {
+        lappend beyond [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
+    insert_buffer -buffer_cell $cell -net $name -load_pins $beyond \
+      -location [list [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $mid_y]] \
+      -buffer_name split_buffer_$count -net_name split_net_$count
+    set guard [odb::dbInst_create $block $diode split_diode_$count]
+    [$guard findITerm A] connect $net
+    $guard setLocation $mid_x $mid_y
+    $guard setPlacementStatus PLACED
+    incr count
+  }
+  utl::info FLW 949 "$count nets over their capacitance or slew limit split halfway"
+}
+split_overloaded_nets sg13g2_buf_8
+
 # slew, capacitance and fanout first
 if {[info exists ::env(ECO_DESIGN_MARGIN)] && $::env(ECO_DESIGN_MARGIN) ne ""} {
   repair_design -cap_margin $::env(ECO_DESIGN_MARGIN) -slew_margin $::env(ECO_DESIGN_MARGIN)

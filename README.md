@@ -64,9 +64,9 @@ The test command is `make ci`, which `.ci/run` calls on every landing: the model
 | --- | --- |
 | `make partition top` | both levels through placement, the top on the partition's views |
 | `make flow-all` | both levels from RTL to GDS and views: the partition's flow variant, its one ECO round (`VARIANT_eco`, the partition's release, whose views the top reads), the top and its two ECO rounds |
-| `make eco-round-partition`, `make eco-round-top` | one ECO round with sign-off's parasitics, from variant `ECO_FROM` to `ECO_TO`; it routes again the nets it touches and those on ports and macro pins (`ECO_REROUTE=all` routes every net again) |
+| `make eco-round-partition`, `make eco-round-top` | one ECO round with sign-off's parasitics, from variant `ECO_FROM` to `ECO_TO`; when its repair changes a net it routes again the nets it touches and those on ports and macro pins (`ECO_REROUTE=all` routes every net again), and when it changes none it keeps the routing; the top's detailed router stops after 16 passes |
 | `make top-release` | the top's two ECO rounds on its routed variant, into variant `VARIANT_eco2`, the top's release |
-| `make signoff` | `flow-all`, then `signoff run` at each level on its release and the project's own checks |
+| `make signoff` | both levels rebuilt to GDS, `signoff run` at each level on its release (the partition's beside the top's flow, with the BIST power runs for the current-density check), and the project's own checks; every step runs, and the target fails at the end if any step failed |
 | `make signoff-partition`, `make signoff-top` | the whole sign-off run of one level's release (`SIGNOFF_VARIANT` names another variant) |
 | `make own-checks` | floorplan, SRAM-reset, scan shift, reset, flat timing, current density and the strict antenna deck on the sign-off runs' results |
 | `make check-booth-sum` | the Booth digits and carry-save sums against exact arithmetic, in the design's three uses |
