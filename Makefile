@@ -132,13 +132,15 @@ ECO_SIGNOFF_VARS_beryl_rcmc = -D partition=$(VARIANT)
 ECO_ROUTE_TCL_rcmc_partition = flow/global_route.tcl
 ECO_ROUTE_TCL_beryl_rcmc = flow/beryl_rcmc/layers.tcl
 # Antenna repair on the global routes of a full reroute, with a ratio margin
-# in %, when set, and rounds of repair after detailed routing. The top
-# repairs neither way in its ECO: the first stalled in maze routing and the
-# second did not converge in the flow (flow/eco.tcl).
+# in %, when set, and rounds of repair after detailed routing. The top's
+# repair on global routes stalled in maze routing (run grid_eco). Its rounds
+# after detailed routing did not converge on run base, with 251 nets to
+# mend, but the top now places diodes before global route and leaves about
+# 30 nets (run csa3), so it takes two.
 ECO_ANTENNA_MARGIN_rcmc_partition =
 ECO_ANTENNA_MARGIN_beryl_rcmc =
 ECO_ANTENNA_ROUNDS_rcmc_partition = 3
-ECO_ANTENNA_ROUNDS_beryl_rcmc = 0
+ECO_ANTENNA_ROUNDS_beryl_rcmc = 2
 # The top's detailed router stops after 16 passes in an ECO round (run csa's
 # stalled at 615 markers); the partition's runs to the router's own end
 ECO_DROUTE_END_ITER_rcmc_partition =
