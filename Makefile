@@ -141,6 +141,8 @@ ECO_ANTENNA_MARGIN_rcmc_partition =
 ECO_ANTENNA_MARGIN_beryl_rcmc =
 ECO_ANTENNA_ROUNDS_rcmc_partition = 3
 ECO_ANTENNA_ROUNDS_beryl_rcmc = 2
+ECO_ANTENNA_ALLOW_CONGESTION_rcmc_partition =
+ECO_ANTENNA_ALLOW_CONGESTION_beryl_rcmc = 1
 # The top's detailed router stops after 16 passes in an ECO round (run csa's
 # stalled at 615 markers); the partition's runs to the router's own end
 ECO_DROUTE_END_ITER_rcmc_partition =
@@ -157,6 +159,7 @@ define eco_round
 	  ECO_SCRIPT=flow/$(1)/eco.tcl ECO_PARASITICS=$(ECO_SIGNOFF)/$(ECO_FROM)/$(1)/parasitics \
 	  ECO_RESULTS=$(WORK_HOME)/results/ihp-sg13g2/$(1)/$(ECO_TO) ECO_ROUTE_TCL=$(ECO_ROUTE_TCL_$(1)) ECO_REROUTE=$(ECO_REROUTE) \
 	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN_$(1)) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS_$(1)) \
+	  ECO_ANTENNA_ALLOW_CONGESTION=$(ECO_ANTENNA_ALLOW_CONGESTION_$(1)) \
 	  ECO_OUTPUT_SLEW=$(ECO_OUTPUT_SLEW) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER_$(1)) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl
 	cp $(2)/1_2_yosys.v $(2)/1_2_yosys.sdc $(WORK_HOME)/results/ihp-sg13g2/$(1)/$(ECO_TO)/
