@@ -132,17 +132,20 @@ ECO_SIGNOFF_VARS_beryl_rcmc = -D partition=$(VARIANT)
 ECO_ROUTE_TCL_rcmc_partition = flow/global_route.tcl
 ECO_ROUTE_TCL_beryl_rcmc = flow/beryl_rcmc/layers.tcl
 # Antenna repair on the global routes of a full reroute, with a ratio margin
-# in %, when set, and rounds of repair after detailed routing. The top's
-# repair on global routes stalled in maze routing (run grid_eco). Its rounds
-# after detailed routing did not converge on run base, with 251 nets to
-# mend, but the top now places diodes before global route and leaves about
-# 30 nets (run csa3), so it takes two.
+# in %, when set, and rounds of repair after detailed routing. The top does
+# neither. Its repair on global routes stalled in maze routing (run
+# grid_eco), its rounds after detailed routing did not converge on run base,
+# and on run csa3, where they mended every antenna net (53, then 1, then
+# none), their reroute with congested guides (-allow_congestion, without
+# which the router refuses them) took nets on long detours: a partition
+# output of 70 um grew to 0.87 pF, with 40 pins over the slew limit and
+# -1.94 ns of setup (runs/top_release.rst).
 ECO_ANTENNA_MARGIN_rcmc_partition =
 ECO_ANTENNA_MARGIN_beryl_rcmc =
 ECO_ANTENNA_ROUNDS_rcmc_partition = 3
-ECO_ANTENNA_ROUNDS_beryl_rcmc = 2
+ECO_ANTENNA_ROUNDS_beryl_rcmc = 0
 ECO_ANTENNA_ALLOW_CONGESTION_rcmc_partition =
-ECO_ANTENNA_ALLOW_CONGESTION_beryl_rcmc = 1
+ECO_ANTENNA_ALLOW_CONGESTION_beryl_rcmc =
 # The top's detailed router stops after 16 passes in an ECO round (run csa's
 # stalled at 615 markers); the partition's runs to the router's own end
 ECO_DROUTE_END_ITER_rcmc_partition =
@@ -174,11 +177,11 @@ eco-round-partition: $(PARTITION_RESULTS)/settings.tcl
 eco-round-top: $(TOP_RESULTS)/settings.tcl
 	$(call eco_round,beryl_rcmc,$(TOP_RESULTS))
 
-# The top's release: two rounds on its routed database, each routing again
-# only the nets that it touches. On run csa neither kind of round converged:
-# routing every net again stalled at 806 router markers after nine passes,
-# and routing the touched nets at 615 after seven (runs/top_on_csa.rst).
-TOP_RELEASE_VARIANT = $(VARIANT)_eco2
+# The top's release: one round on its routed database, which routes again
+# the nets that it touches and those on ports and partition pins. Its hold
+# margin covers what that reroute moves, so a second round, which run
+# grid_eco2 needed, would only route them again (runs/top_release.rst).
+TOP_RELEASE_VARIANT = $(VARIANT)_eco
 TOP_RELEASE = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(TOP_RELEASE_VARIANT)
 PARTITION_RELEASE_VARIANT = $(VARIANT)_eco
 PARTITION_RELEASE = $(WORK_HOME)/results/ihp-sg13g2/rcmc_partition/$(PARTITION_RELEASE_VARIANT)
@@ -191,8 +194,7 @@ $(PARTITION_RELEASE)/6_final.odb: $(PARTITION_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory eco-round-partition ECO_FROM=$(VARIANT) ECO_TO=$(PARTITION_RELEASE_VARIANT) ECO_REROUTE=
 
 $(TOP_RELEASE)/6_final.odb: $(TOP_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory eco-round-top ECO_FROM=$(VARIANT) ECO_TO=$(VARIANT)_eco ECO_REROUTE=
-	$(MAKE) --no-print-directory eco-round-top ECO_FROM=$(VARIANT)_eco ECO_TO=$(TOP_RELEASE_VARIANT) ECO_REROUTE=
+	$(MAKE) --no-print-directory eco-round-top ECO_FROM=$(VARIANT) ECO_TO=$(TOP_RELEASE_VARIANT) ECO_REROUTE=
 
 .PHONY: top-release
 top-release: $(TOP_RELEASE)/6_final.odb
