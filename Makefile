@@ -46,7 +46,7 @@ $(1)/synth.stamp: flow/common.mk $(wildcard flow/$(2)/config.mk flow/$(2)/synthe
 	rm -f $(1)/1_* $(1)/2_*.odb $(1)/3_*.odb
 	@touch $$@
 
-$(1)/floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(filter-out %/clock.tcl %/post_cts.tcl %/antennas.tcl %/long_net_diodes.tcl %/post_global_route.tcl %/layers.tcl %/eco.tcl %/eco_grid.tcl,$(wildcard flow/$(2)/*.tcl)) $(1)/synth.stamp
+$(1)/floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(filter-out %/clock.tcl %/post_cts.tcl %/antennas.tcl %/layers.tcl %/eco.tcl %/eco_grid.tcl,$(wildcard flow/$(2)/*.tcl)) $(1)/synth.stamp
 	rm -f $(1)/2_*.odb $(1)/3_*.odb
 	@touch $$@
 
@@ -135,17 +135,12 @@ ECO_ROUTE_TCL_beryl_rcmc = flow/beryl_rcmc/layers.tcl
 # in %, when set, and rounds of repair after detailed routing. The top does
 # neither. Its repair on global routes stalled in maze routing (run
 # grid_eco), its rounds after detailed routing did not converge on run base,
-# and on run csa3, where they mended every antenna net (53, then 1, then
-# none), their reroute with congested guides (-allow_congestion, without
-# which the router refuses them) took nets on long detours: a partition
-# output of 70 um grew to 0.87 pF, with 40 pins over the slew limit and
-# -1.94 ns of setup (runs/top_release.rst).
+# and on run csa3 the reroute of its repair, on guides that the router takes
+# only with -allow_congestion, took nets on long detours (runs/top_release.rst).
 ECO_ANTENNA_MARGIN_rcmc_partition =
 ECO_ANTENNA_MARGIN_beryl_rcmc =
 ECO_ANTENNA_ROUNDS_rcmc_partition = 3
 ECO_ANTENNA_ROUNDS_beryl_rcmc = 0
-ECO_ANTENNA_ALLOW_CONGESTION_rcmc_partition =
-ECO_ANTENNA_ALLOW_CONGESTION_beryl_rcmc =
 # The top's detailed router stops after 16 passes in an ECO round (run csa's
 # stalled at 615 markers); the partition's runs to the router's own end
 ECO_DROUTE_END_ITER_rcmc_partition =
@@ -162,7 +157,6 @@ define eco_round
 	  ECO_SCRIPT=flow/$(1)/eco.tcl ECO_PARASITICS=$(ECO_SIGNOFF)/$(ECO_FROM)/$(1)/parasitics \
 	  ECO_RESULTS=$(WORK_HOME)/results/ihp-sg13g2/$(1)/$(ECO_TO) ECO_ROUTE_TCL=$(ECO_ROUTE_TCL_$(1)) ECO_REROUTE=$(ECO_REROUTE) \
 	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN_$(1)) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS_$(1)) \
-	  ECO_ANTENNA_ALLOW_CONGESTION=$(ECO_ANTENNA_ALLOW_CONGESTION_$(1)) \
 	  ECO_OUTPUT_SLEW=$(ECO_OUTPUT_SLEW) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER_$(1)) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl
 	cp $(2)/1_2_yosys.v $(2)/1_2_yosys.sdc $(WORK_HOME)/results/ihp-sg13g2/$(1)/$(ECO_TO)/
@@ -177,11 +171,11 @@ eco-round-partition: $(PARTITION_RESULTS)/settings.tcl
 eco-round-top: $(TOP_RESULTS)/settings.tcl
 	$(call eco_round,beryl_rcmc,$(TOP_RESULTS))
 
-# The top's release: one round on its routed database, which routes again
-# the nets that it touches and those on ports and partition pins. Its hold
-# margin covers what that reroute moves, so a second round, which run
-# grid_eco2 needed, would only route them again (runs/top_release.rst).
-TOP_RELEASE_VARIANT = $(VARIANT)_eco
+# The top's release: two rounds on its routed database, each routing again
+# the nets that it touches and those on ports and partition pins. The first
+# round's reroute moves hold by a few tens of picoseconds, which the second
+# repairs (run csa2: -0.025 ns at the fast corner after the first round).
+TOP_RELEASE_VARIANT = $(VARIANT)_eco2
 TOP_RELEASE = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(TOP_RELEASE_VARIANT)
 PARTITION_RELEASE_VARIANT = $(VARIANT)_eco
 PARTITION_RELEASE = $(WORK_HOME)/results/ihp-sg13g2/rcmc_partition/$(PARTITION_RELEASE_VARIANT)
@@ -194,7 +188,8 @@ $(PARTITION_RELEASE)/6_final.odb: $(PARTITION_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory eco-round-partition ECO_FROM=$(VARIANT) ECO_TO=$(PARTITION_RELEASE_VARIANT) ECO_REROUTE=
 
 $(TOP_RELEASE)/6_final.odb: $(TOP_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory eco-round-top ECO_FROM=$(VARIANT) ECO_TO=$(TOP_RELEASE_VARIANT) ECO_REROUTE=
+	$(MAKE) --no-print-directory eco-round-top ECO_FROM=$(VARIANT) ECO_TO=$(VARIANT)_eco ECO_REROUTE=
+	$(MAKE) --no-print-directory eco-round-top ECO_FROM=$(VARIANT)_eco ECO_TO=$(TOP_RELEASE_VARIANT) ECO_REROUTE=
 
 .PHONY: top-release
 top-release: $(TOP_RELEASE)/6_final.odb

@@ -180,16 +180,8 @@ if {$route_again} {
 # long nets routed again can break the antenna rule: up to ECO_ANTENNA_ROUNDS
 # rounds of diodes and detailed routing (3 unless set)
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne "" ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
-# The top's global routes are congested in places, and repair_antennas then
-# marks its new guides congested, which the detailed router refuses
-# (DRT-0352, run csa3): there it runs with -allow_congestion, as the
-# round's own global route does
-set antenna_args {}
-if {[info exists ::env(ECO_ANTENNA_ALLOW_CONGESTION)] && $::env(ECO_ANTENNA_ALLOW_CONGESTION) ne ""} {
-  set antenna_args -allow_congestion
-}
 for {set round 0} {$route_again && $round < $antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas {*}$antenna_args
+  repair_antennas
   detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1 {*}$route_limit
 }
 

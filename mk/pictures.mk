@@ -1,8 +1,8 @@
 # Pictures of each level's released database, reduced for the repository and
 # named by the variant.
 # The databases are read where they stand and are no prerequisite, since
-# their rules would start the flow. The top's release is variant VARIANT_eco,
-# as the partition's is.
+# their rules would start the flow. The top's release is variant VARIANT_eco2
+# and the partition's VARIANT_eco.
 PICTURES = runs/images
 PICTURES_WORK = build/pictures
 PICTURE_COLORS = 24
@@ -25,13 +25,12 @@ pictures-top:
 	$(call pictures,$(TOP_RELEASE)/6_final.odb,beryl_rcmc,$(TOP_RELEASE_VARIANT))
 
 # Standard cells by class, placed and final, at both levels and for the whole
-# design. The top is counted in its own variant, whose release is that
-# variant after two ECO rounds, while the partition releases its flow variant.
-COUNT_TOP_VARIANT ?= grid
+# design, placed in each level's flow variant and final in its release.
+COUNT_TOP_VARIANT ?= $(VARIANT)
 COUNT_TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(COUNT_TOP_VARIANT)
 
 .PHONY: cell-count
 cell-count:
 	COUNT_PARTITION_PLACED=$(PARTITION_RESULTS)/3_place.odb COUNT_TOP_PLACED=$(COUNT_TOP_RESULTS)/3_place.odb \
-	  COUNT_PARTITION_FINAL=$(PARTITION_RELEASE)/6_final.odb COUNT_TOP_FINAL=$(COUNT_TOP_RESULTS)_eco/6_final.odb \
+	  COUNT_PARTITION_FINAL=$(PARTITION_RELEASE)/6_final.odb COUNT_TOP_FINAL=$(COUNT_TOP_RESULTS)_eco2/6_final.odb \
 	  $(OPENROAD) -exit -no_init scripts/cell_count.tcl

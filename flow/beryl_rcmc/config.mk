@@ -43,10 +43,8 @@ export SCAN_OUT_OFFSET = 32
 # clock tree: the AXI clock is delayed to the core clock's arrival before repair
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 
-# global route, with diodes at the partitions' edges and beside the inputs of
-# long nets, and again for the inputs that repair adds
+# global route, with diodes at the partitions' edges
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antennas.tcl
-export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/post_global_route.tcl
 
 # No antenna repair after detailed routing at the top: in run base the
 # router reached 0 violations in 25 minutes, and after 251 diodes went in,

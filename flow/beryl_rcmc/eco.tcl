@@ -137,9 +137,7 @@ if {[info exists ::env(ECO_DESIGN_MARGIN)] && $::env(ECO_DESIGN_MARGIN) ne ""} {
 # register readback) become buffers
 swap_critical_delay_cells
 
-# setup and hold at both corners. The round routes every port and partition
-# net again, which moved hold by up to 0.055 ns (run csa2: +0.030 ns after
-# repair, -0.025 ns in the next round's extraction), so hold gets 0.1 ns
+# setup and hold at both corners
 repair_timing -setup -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin 0.1 -match_cell_footprint
+repair_timing -hold -hold_margin 0.03 -match_cell_footprint
 slacks "after repair"
