@@ -30,7 +30,7 @@ Clocks
 
 In scan shift ``axi_aclk`` is not divided, so the chip's clock generator must be able to pass ``clk`` to both pins.
 
-The register handshake between the two domains has no synchronizer. The core side reads the AXI side's request flag on every ``clk`` edge, and the AXI side reads the response flag on every ``axi_aclk`` edge, so these paths are timed as synchronous paths, with one ``clk`` period for setup at the tightest and zero cycles for hold. Inside the block a buffer chain on ``axi_aclk`` brings the AXI registers to the insertion delay of the core tree (3.89 ns against a core mean of 3.69 ns at the slow corner in run ``base``), which holds only if the two edges are aligned at the pins. An ``axi_aclk`` edge later than the ``clk`` edge takes setup margin from the paths into the core and hold margin from the paths out of it, and an earlier edge does the reverse. The Liberty view has no arcs for these internal paths, so any offset between the pins must be checked on the block's netlist and SPEF with the two clocks related as in the block's SDC. An ``axi_aclk`` that is not derived from ``clk`` is not supported, because a register access could then be lost or corrupted without any error response.
+The register handshake between the two domains has no synchronizer. The core side reads the AXI side's request flag on every ``clk`` edge, and the AXI side reads the response flag on every ``axi_aclk`` edge, so these paths are timed as synchronous paths, with one ``clk`` period for setup at the tightest and zero cycles for hold. Inside the block a buffer chain on ``axi_aclk`` brings the AXI registers to the insertion delay of the core tree (4.79 ns against a core mean of 4.25 ns at the slow corner in the top's release ``csa2_eco2``), which holds only if the two edges are aligned at the pins. A buffer chain in front of each partition's clock pin likewise brings the partitions' flops to the core mean. An ``axi_aclk`` edge later than the ``clk`` edge takes setup margin from the paths into the core and hold margin from the paths out of it, and an earlier edge does the reverse. The Liberty view has no arcs for these internal paths, so any offset between the pins must be checked on the block's netlist and SPEF with the two clocks related as in the block's SDC. An ``axi_aclk`` that is not derived from ``clk`` is not supported, because a register access could then be lost or corrupted without any error response.
 
 Resets
 ------
@@ -60,7 +60,7 @@ The SRAM contents are kept through every reset, so the tables need not be loaded
 Port budgets and loads
 ----------------------
 
-The block is timed with the external delays below, in every mode. They are counted from the clock at the block's own port registers rather than from the clock pin. The core tree's mean register arrival at the slow corner is 3.769 ns after ``clk`` in run ``grid_eco2``, and the chip's clock tree must deliver the neighbouring registers' clock at that latency for the budgets to hold. Minimum delays are 0 on every port, so data into the block must be held until the clock has reached the block's registers. Every input is timed as driven by an ``sg13g2_buf_4``, and every output as loaded with 20 fF. A chip-level driver or load beyond these must be checked against the block's Liberty view.
+The block is timed with the external delays below, in every mode. They are counted from the clock at the block's own port registers rather than from the clock pin. The core tree's mean register arrival at the slow corner is 4.248 ns after ``clk`` in the top's release ``csa2_eco2`` (2.670 ns typical, 1.816 ns fast), and the chip's clock tree must deliver the neighbouring registers' clock at that latency for the budgets to hold. Minimum delays are 0 on every port, so data into the block must be held until the clock has reached the block's registers. Every input is timed as driven by an ``sg13g2_buf_4``, and every output as loaded with 20 fF. A chip-level driver or load beyond these must be checked against the block's Liberty view.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +239,7 @@ The SDC selects its mode from ``SIGNOFF_MODE`` (``func`` by default) and sources
 Known limitations
 -----------------
 
-The block is not signed off. The partition's release ``csa_eco`` passes its sign-off. The items below are open at the top, whose run ``csa`` was built on the carry-save partition and signed off without its drc. Each item stands in the pending list of the sign-off configuration. Top-level timing figures rest on the partitions' abstract views and are estimates.
+The block is not signed off. The partition's release ``csa_eco`` passes its sign-off. The top's release ``csa2_eco2`` passes every sign-off check except antennas. The items below are open, and each stands in the pending list of the sign-off configuration or the project's own checks. Top-level timing figures rest on the partitions' abstract views and are estimates, and the project's flat timing of both levels passes at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -248,29 +248,17 @@ The block is not signed off. The partition's release ``csa_eco`` passes its sign
      - Item
      - State
    * - ``beryl_rcmc``
-     - Hold
-     - -0.215 ns at the slow corner and -0.053 ns at the fast corner on partition outputs into the strip registers (run ``csa``, before any ECO round on the top).
-   * - ``beryl_rcmc``
-     - Setup
-     - -0.209 ns on the top's scan inputs into the partitions in ``func``, ``capture`` and ``mbist`` (run ``csa``). The constraints now hold those paths false in those modes, because ``scan_en`` holds the partitions' scan multiplexers on their functional inputs.
-   * - ``beryl_rcmc``
      - Antennas
-     - 224 nets break the antenna rule (run ``csa``). A repair stage of diodes at the failing pins took run ``grid_eco2`` from 305 pins to 10, but its reroute cost 0.8 ns of setup, and it is not released.
-   * - ``beryl_rcmc``
-     - Partition view
-     - The top of run ``csa`` was routed against the abstract of partition run ``csa``, whose east obstruction lies 0.145 um inside that of the release. No top wire lies in that strip.
-   * - ``beryl_rcmc``
-     - DRC
-     - Sign-off's drc of run ``grid_eco2``, without the kit's extra rules as at a release, fails 3 rules: 5 TopVia2 spacings and 32 off-grid supply pins of the top's own grid, and 13,312 off-grid pin shapes inside the kit's SRAMs within the partitions. The top of run ``csa`` has had no drc run.
-   * - ``beryl_rcmc``
-     - LVS
-     - The partitions are black boxes in the top's LVS until the partition's clean sign-off on the same GDS is on record.
+     - 39 nets break the antenna rule (run ``csa2_eco2``): gates at the far end of long strip wires, most of them buffers that timing repair added after the diodes went in, strip registers and parameter SRAM pins. Three attempts are recorded in the run record "Top on the partition's release"; the two that mended more left the ECO round's reroute congested and are not released.
    * - ``beryl_rcmc``
      - Outline
      - 2.16:1 against about 2.5:1, because the lower strips that would meet it did not route globally.
-   * - ``beryl_rcmc``
-     - Power at the top
-     - Sign-off's power and drop at the top count the partitions at 0 W. The hand-off's own drop run feeds each partition's power at its pins, which takes the top's VSS drop to 1.21% of the supply at 1.25 times the workload, over the top's 1.0% share; the two levels sum to 1.38% against 2% (run ``grid_eco2``, an estimate).
+   * - ``rcmc_partition``
+     - Utilization
+     - 49.4% against 56%, because the carry-save arithmetic took 12% of the cell area out of the outline fixed at freeze; one port register (``fill_done``) stands 103 um from its pin against 100.
+   * - both
+     - Drop at 1.25 times the workload
+     - The hand-off's drop run, which feeds each partition's power at its pins, took the top's VSS drop to 1.21% of the supply, over the top's 1.0% share, and the two levels to 1.38% against 2% (runs ``base`` and ``grid_eco2``, an estimate, not yet rerun on the releases). Sign-off's own drop on the top's release, with each partition drawing its run's power, is 0.556% at the workload's power.
 
 ``make signoff`` has not been run end to end from a clean checkout.
 

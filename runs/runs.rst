@@ -292,3 +292,53 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 3 rules, 13,349 markers
      - 
      - Sign-off drc of the top
+   * - csa2
+     - ``beryl_rcmc``
+     - GDS, on csa_eco's views, partition clock pins aligned, diodes before global route
+     - passes
+     - 0.00
+     - -0.0095
+     - 
+     - 0 (sign-off drc passes)
+     - 
+     - Top on the partition's release
+   * - csa2_eco2 (first)
+     - ``beryl_rcmc``
+     - two ECO rounds, without the split of overloaded nets
+     - +0.147
+     - 0.00
+     - +0.030
+     - 
+     - 0
+     - 528,488
+     - Top on the partition's release
+   * - csa3
+     - ``beryl_rcmc``
+     - from global route on csa2, second diode pass
+     - -0.154
+     - -0.27
+     - -0.044
+     - 
+     - 0
+     - 
+     - Top on the partition's release
+   * - csa3_eco
+     - ``beryl_rcmc``
+     - one ECO round at 0.1 ns of hold margin, dropped
+     - -3.294
+     - -24.27
+     - 
+     - GRT-0115
+     - 0
+     - 
+     - Top on the partition's release
+   * - csa2_eco2
+     - ``beryl_rcmc``
+     - two ECO rounds with the split of overloaded nets, the top's release
+     - +0.139
+     - 0.00
+     - +0.030
+     - 
+     - 0 (sign-off drc passes)
+     - 528,665
+     - Top on the partition's release

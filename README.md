@@ -2,13 +2,13 @@
 
 Beryl-RCMC is the range cell migration correction and azimuth compression engine of a spaceborne SAR payload processor, built in IHP SG13G2 for 115 MHz at the slow corner. Corner-turned range-Doppler lines arrive on a 64-bit stream, a distributor deals them to four copies of a hardened partition (`rcmc_partition`), each of which interpolates its line at a migrating read position with a 6-tap sinc filter and multiplies it by a matched-filter reference, and a merger interleaves the four lines by range gate onto a credit-controlled output stream. The top level (`beryl_rcmc`) also holds the per-bin parameter SRAMs, an AXI4-Lite register port, a March C- memory BIST controller and an IEEE 1149.1 TAP. There are 18 SRAMs in all.
 
-![Top, placed](runs/images/beryl_rcmc_csa_placement.png)
+![Top, placed](runs/images/beryl_rcmc_csa2_eco2_placement.png)
 
-The top of run `csa`: four partitions in a row along the south edge with 20.16 um channels, and the strip along the north edge with the two parameter SRAMs at its west end (`runs/top_on_csa.rst`). The partition's own pictures are `runs/images/rcmc_partition_csa_eco_placement.png` and `_routed.png`.
+The top's release `csa2_eco2`: four partitions in a row along the south edge with 20.16 um channels, and the strip along the north edge with the two parameter SRAMs at its west end (`runs/top_release.rst`; routed: `runs/images/beryl_rcmc_csa2_eco2_routed.png`). The partition's own pictures are `runs/images/rcmc_partition_csa_eco_placement.png` and `_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The partition is: its release `csa_eco` gives **SIGNOFF PASS** in a whole `signoff run` (commit add3ade). The top, rebuilt on the carry-save partition (run `csa`), is open: its hold and antenna misses, its drc and the items below remain, and both kinds of ECO round on it stalled in the detailed router, so it has no release on this partition yet (`runs/top_on_csa.rst`). The top's last release is still `grid_eco2`, on the old partition. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The partition is: its release `csa_eco` gives **SIGNOFF PASS** in a whole `signoff run`, again at commit 36b0b7e with the new partition test (run into `build/signoff_part_check`). The top's release on that partition, `csa2_eco2` (`runs/top_release.rst`), passes every sign-off check but one: 39 nets break the antenna rule, which stays open after three attempts. Its drc, lvs, macros, electrical, clocks and slack all pass now. `signoff/pending` lists every open item with its figure. One `make signoff` from a clean checkout has not yet run end to end; a clean build of the partition reproduced the partition's routing pass for pass before it was stopped.
 
 Since the first full pass (partition run `base`, top release `grid_eco2`):
 
@@ -16,7 +16,8 @@ Since the first full pass (partition run `base`, top release `grid_eco2`):
 - The flow's wire capacitance is fitted to sign-off's extraction, which was 15 to 23% higher on Metal2 to Metal4 and twice as high on Metal5 (`scripts/fit_wire_capacitance.py`). The partition's setup at global route now reads within 0.01 ns of sign-off on its worst path.
 - The partition's outputs are sized for 100 fF of channel wire. Its views carry the scan arcs, which the top holds false in func and mbist. The top's late port registers change clock leaves with registers near the mean.
 - The partition releases one ECO round that routes only the nets it touches.
-- New checks: the strict antenna deck on the top (`make check-top-antenna`), a unit testbench of the carry-save sums (`make check-booth-sum`), a bench at the partition's own pins, a directed run on rounding boundaries (`test=rounding`) and the hand-off checks (`make handoff`, `make ir-em`).
+- The top delays each partition's clock pin until the partition's flops meet the top registers' mean arrival, which took hold at the strip from -0.215 ns to a pass. It places diodes before global route at the inputs of long and port-driven nets (224 antenna nets to 38), its ECO rounds split nets that sign-off finds over their capacitance or slew limit, and a round that changes no net keeps its routing. The channel straps no longer break TopVia2 spacing, the taps lie on the manufacturing grid, and the top's sign-off takes the partition as a proven macro, so the top's drc passes in 18 minutes.
+- New checks: the strict antenna deck on the top (`make check-top-antenna`), a unit testbench of the carry-save sums (`make check-booth-sum`), a bench at the partition's own pins with a group started just after a clear (`test=clear_preload`), a directed run on rounding boundaries (`test=rounding`) and the hand-off checks (`make handoff`, `make ir-em`).
 
 Figures below come from the runs named in the last column (`runs/runs.rst` lists them).
 
@@ -25,32 +26,32 @@ Figures below come from the runs named in the last column (`runs/runs.rst` lists
 | Sustained throughput | at least 1.9 samples per cycle | 1.9864 | bench `test=workload` |
 | Group period at steps 1.0 to 2.0 | no gate lost to bank conflicts | 2,062 cycles at every step | bench `test=steps` |
 | Group latency, last line in to first beat out | at most 40 cycles | 28 cycles | bench `test=credits` and the other runs |
-| Bench on RTL | every run passes | every run passes at both levels, `test=rounding` and the bench at the partition's own pins included | sign-off bench, partition run `csa_eco` and top run `csa` |
-| Mutants, top | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | top run `csa` |
-| Mutants, partition | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | partition run `csa_eco` |
+| Bench on RTL | every run passes | every run passes at both levels, `test=rounding` and the partition's own-pin runs (`test=grp_len`, `test=clear_preload`) included | sign-off bench, partition run `csa_eco` and top run `csa2_eco2` |
+| Mutants, top | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (survivors traced in `runs/mutants.rst`) | top run `csa2_eco2` |
+| Mutants, partition | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (`test=clear_preload` added; survivors traced in `runs/mutants.rst`) | partition run `csa_eco`, commit 36b0b7e |
 | Partition outline | about 1.6:1 (plan 1.5:1) at 56% utilization | 862.1 x 1,251.2 um, 1.451:1, 1.0786 mm2 (goal at most 1.079 mm2) | partition run `csa_eco` |
-| Top outline | about 2.5:1 (plan 2.3:1), channels at most 25 um | 3,529.0 x 1,633.0 um, **2.16:1** (missed: the strip needs 366.7 um to route, `runs/top_strip.rst`), 5.7627 mm2 (goal at most 5.763 mm2), 20.2 um channels | top run `csa` |
-| Cells | about 85,000 placed for the whole design (ceilings 36,000 per partition, 26,000 top) | whole design 105,922 placed, 78,500 without buffers and ties (partition 21,627 and 16,757; top 19,414 and 11,472) | `scripts/cell_count.tcl`, runs `csa` |
-| Setup after routing, slow corner | no negative slack in any mode | partition **+0.059 ns**; top -0.209 ns (the top's scan inputs into the partitions, now held false in func, capture and mbist) | sign-off slack, partition run `csa_eco`, top run `csa` |
-| Hold after routing | no negative slack in any mode | partition **+0.027 ns**; top -0.215 ns slow and -0.053 ns fast, partition outputs into the strip (no ECO round on the top yet) | sign-off slack, same runs |
-| Flat timing across the hierarchy | no negative slack | slow: setup +0.059 ns (inside a partition), +1.814 ns into and +6.273 ns out of the partitions; hold -0.222 ns, partition outputs into the strip registers, as at the top's sign-off; fast: setup +1.997 ns, hold -0.098 ns on the same paths | `make check-flat-timing`, same runs |
+| Top outline | about 2.5:1 (plan 2.3:1), channels at most 25 um | 3,529.0 x 1,633.0 um, **2.16:1** (missed: the strip needs 366.7 um to route, `runs/top_strip.rst`), 5.7627 mm2 (goal at most 5.763 mm2), 20.2 um channels | top run `csa2` |
+| Cells | about 85,000 placed for the whole design (ceilings 36,000 per partition, 26,000 top) | whole design 105,912 placed, 78,500 without buffers and ties (partition 21,627 and 16,757; top 19,404 and 11,472); 113,896 in the final databases, with 6,855 antenna diodes besides | `make cell-count VARIANT=csa2`, partition `csa`/`csa_eco`, top `csa2`/`csa2_eco2` |
+| Setup after routing, slow corner | no negative slack in any mode | partition **+0.059 ns**; top **+0.139 ns** | sign-off slack, partition run `csa_eco`, top run `csa2_eco2` |
+| Hold after routing | no negative slack in any mode | partition **+0.027 ns**; top **+0.030 ns** | sign-off slack, same runs |
+| Flat timing across the hierarchy | no negative slack | slow: setup +0.059 ns (inside a partition), +1.003 ns into and +6.120 ns out of the partitions; hold +0.064 ns, +0.763 ns into and +0.154 ns out of the partitions; fast: setup +2.005 ns, hold +0.023 ns (out of the partitions) | `make check-flat-timing`, same runs |
 | Slew, capacitance, fanout | Liberty's limits | both levels pass | sign-off electrical, same runs |
-| Clocks | sign-off's clock slew and port skew | both levels pass (top port skew 0.197 ns against 0.5) | sign-off clocks, same runs |
-| Static IR drop | 1.0% top, 0.6% partition, at the workload's power | partition 0.186% on VDD and 0.184% on VSS; top 0.45% VDD and 0.32% VSS, with the partitions drawing nothing at the top (sign-off counted them at 0 W) | sign-off ir, same runs |
-| IR drop and current density at 1.25 times the workload | drop within 2% per rail, density under 70% of the technology LEF limit | drop 0.99% VDD and 1.38% VSS summed over both levels, the top's own VSS share 1.21% over its 1.0% (estimate on the partition's abstract); density at most 0.518 of the limit (top Metal1) | `make ir-em`, partition run `base`, top run `grid_eco2` (`runs/handoff.rst`) |
-| DRC, LVS | clean | partition pass (run `csa_eco`); top DRC on run `grid_eco2`, alone at -j 1 without the kit's extra rules, 3.75 hours: 3 rules fail (5 TopVia2 spacings and 32 off-grid supply pins of the top's own grid, and 13,312 off-grid pin shapes inside the kit's SRAMs within the partitions, which the command checks flat there); top LVS open until the partition's clean run is on record for its GDS | sign-off drc, lvs |
-| Antennas, routing | clean | partition pass; top 224 antenna nets, routing passes | sign-off antenna, routing, same runs |
+| Clocks | sign-off's clock slew and port skew | both levels pass (top port skew 0.376 ns against 0.5) | sign-off clocks, same runs |
+| Static IR drop | 1.0% top, 0.6% partition, at the workload's power | partition 0.186% on VDD and 0.184% on VSS; top 0.556% (6.67 mV) with each partition drawing its own run's 36.05 mW, 183.65 mW in all | sign-off ir, same runs |
+| IR drop and current density at 1.25 times the workload | drop within 2% per rail, density under 70% of the technology LEF limit | drop 0.99% VDD and 1.38% VSS summed over both levels, the top's own VSS share 1.21% over its 1.0% (estimate on the partition's abstract, partition run `base`, top run `grid_eco2`, `runs/handoff.rst`, not rerun on the release); density on the top's release at most 0.512 of the limit (Metal1 of VSS, workload) and 0.498 under memory BIST | `make ir-em` and `make check-current-density` |
+| DRC, LVS | clean | both levels pass; the top's drc takes 18.5 minutes at `-j 4` without the kit's extra rules, as at a release, with the partitions proven by their own clean run | sign-off drc, lvs, partition run `csa_eco`, top runs `csa2` and `csa2_eco2` |
+| Antennas, routing | clean | partition pass; top **39 antenna nets** (open, three attempts in `runs/top_release.rst`), routing passes | sign-off antenna, routing, same runs |
 | Memory BIST on the final netlist | passes through the TAP | passes at both levels | sign-off gatesim |
 | Scan shift through every chain | every chain shifts | partition 8 of 8 chains, top 40 of 40 (8 top chains and 4 x 8 partition chains) on the final netlists | `make check-scan-shift`, same runs |
 | Control outputs after reset | none unknown | 11 of 11 known on the final netlists | `make check-reset-xcheck`, same runs |
 
-The project's own checks, on the partition's release `csa_eco` and the top's run `csa` (with sign-off's results of those runs, commit add3ade):
+The project's own checks, on the partition's release `csa_eco` and the top's release `csa2_eco2` (with sign-off's results of those runs; the top's at commit 80b4410):
 
-- Scan shift passes (8 of 8 and 40 of 40 chains), and so do the reset check (11 of 11 outputs known) and the SRAM-reset check at both levels.
-- Flat timing fails on hold only (above).
-- The floorplan check fails on the top's aspect ratio (2.161), on the partition's utilization (49.4% against 56% +-2, because the carry-save arithmetic took 12% of the cell area out of the outline fixed at freeze) and on one partition port register 103 um from its pin (against 100). Every other target passes.
-- The strict antenna deck fails on the top of run `csa` (2,182 markers over a ratio of 220, worst 1,081.4 from Metal3 up, in 16 minutes), as sign-off's antenna check does (224 nets).
-- Current density passes on the partition's release: at 1.25 times the power, at most 0.417 (workload, Metal1 of VDD) and 0.326 (memory BIST) of 70% of the technology LEF's limit. It was not run on the top of run `csa`; the top's last figures, on `grid_eco2`, are in the table.
+- Scan shift passes (8 of 8 and 40 of 40 chains), and so do the reset check (11 of 11 outputs known) and the SRAM-reset check.
+- Flat timing passes at both corners (above).
+- The floorplan check fails on the top's aspect ratio (2.161) and, on the partition, on its utilization (49.4% against 56% +-2, because the carry-save arithmetic took 12% of the cell area out of the outline fixed at freeze) and on one port register 103 um from its pin (against 100). Every other target passes.
+- The strict antenna deck fails on the top's release: 456 markers over a ratio of 220, worst 607.0 (2,182 on run `csa`), as sign-off's antenna check does (39 nets).
+- Current density passes at 1.25 times the power: on the partition's release at most 0.417 (workload) and 0.326 (memory BIST) of 70% of the technology LEF's limit, on the top's release 0.512 and 0.498.
 
 ## Tools
 
@@ -77,7 +78,7 @@ The test command is `make ci`, which `.ci/run` calls on every landing: the model
 | `make eco-top-grid VARIANT=v` | the top's channel straps added to variant v's final database, into variant v_grid |
 | `make ci` | what CI runs |
 
-`make signoff` has not yet been run end to end from a clean checkout, and the top's sign-off drc has been run only on `grid_eco2` (`signoff/pending`). The recorded runs were made stage by stage on a machine with 15 cores and 48 GiB, flow stages on 8 threads. The partition took 6 minutes from synthesis to global route, 33 minutes for detailed routing with its antenna rounds and 1 minute for its report and GDS (run `csa`); its ECO round took 35 to 60 minutes, most of it in the detailed router; its whole sign-off run took 18 to 24 minutes. The top took about 50 minutes from synthesis to GDS (run `csa`), and its sign-off without drc 15 minutes at 6 threads. Sign-off's drc of the flat top, alone at one thread, took 3.75 hours on run `grid_eco2`.
+`make signoff` has not yet been run end to end from a clean checkout. A clean build of the partition at commit a44d5d2 repeated run `csa`'s routing marker for marker and was stopped there. The recorded runs were made stage by stage on a machine with 15 cores and 48 GiB, flow stages on 8 threads. The partition took 6 minutes from synthesis to global route, 33 minutes for detailed routing with its antenna rounds and 1 minute for its report and GDS (run `csa`); its ECO round took 35 to 60 minutes, most of it in the detailed router; its whole sign-off run took 18 to 24 minutes at 4 jobs. The top took 52 minutes from synthesis to GDS (run `csa2`), each of its ECO rounds about 25 minutes with sign-off's extraction, and its whole sign-off run 22 minutes at 8 jobs, drc included (run `csa2_eco2`). A whole `make signoff` should therefore take about three and a half hours.
 
 `build/` is a link to a folder under `/var/cache` on the development machine and is not committed; a clean checkout starts with an empty one.
 
