@@ -8,7 +8,7 @@ The top's release `csa2_eco2`: four partitions in a row along the south edge wit
 
 ## Status
 
-The design is **not signed off**. The partition is: its release `csa_eco` gives **SIGNOFF PASS** in a whole `signoff run`, again at commit 36b0b7e with the new partition test (run into `build/signoff_part_check`). The top's release on that partition, `csa2_eco2` (`runs/top_release.rst`), passes every sign-off check but one: 39 nets break the antenna rule, which stays open after three attempts. Its drc, lvs, macros, electrical, clocks and slack all pass now. `signoff/pending` lists every open item with its figure. One `make signoff` from a clean checkout has not yet run end to end; a clean build of the partition reproduced the partition's routing pass for pass before it was stopped.
+The design is **not signed off**. The partition is: its release `csa_eco` gives **SIGNOFF PASS** in a whole `signoff run`, again at commit 656adc4 with the new partition test (30 checks). The top's release on that partition, `csa2_eco2` (`runs/top_release.rst`), passes every sign-off check but one: 39 nets break the antenna rule, which stays open after three attempts. Its drc, lvs, macros, electrical, clocks and slack all pass now. `signoff/pending` lists every open item with its figure. One `make signoff` from a clean checkout has not yet run end to end; a clean build of the partition reproduced the partition's routing pass for pass before it was stopped.
 
 Since the first full pass (partition run `base`, top release `grid_eco2`):
 
@@ -28,7 +28,7 @@ Figures below come from the runs named in the last column (`runs/runs.rst` lists
 | Group latency, last line in to first beat out | at most 40 cycles | 28 cycles | bench `test=credits` and the other runs |
 | Bench on RTL | every run passes | every run passes at both levels, `test=rounding` and the partition's own-pin runs (`test=grp_len`, `test=clear_preload`) included | sign-off bench, partition run `csa_eco` and top run `csa2_eco2` |
 | Mutants, top | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (survivors traced in `runs/mutants.rst`) | top run `csa2_eco2` |
-| Mutants, partition | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (`test=clear_preload` added; survivors traced in `runs/mutants.rst`) | partition run `csa_eco`, commit 36b0b7e |
+| Mutants, partition | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (`test=clear_preload` added; survivors traced in `runs/mutants.rst`) | partition run `csa_eco`, commit 656adc4 |
 | Partition outline | about 1.6:1 (plan 1.5:1) at 56% utilization | 862.1 x 1,251.2 um, 1.451:1, 1.0786 mm2 (goal at most 1.079 mm2) | partition run `csa_eco` |
 | Top outline | about 2.5:1 (plan 2.3:1), channels at most 25 um | 3,529.0 x 1,633.0 um, **2.16:1** (missed: the strip needs 366.7 um to route, `runs/top_strip.rst`), 5.7627 mm2 (goal at most 5.763 mm2), 20.2 um channels | top run `csa2` |
 | Cells | about 85,000 placed for the whole design (ceilings 36,000 per partition, 26,000 top) | whole design 105,912 placed, 78,500 without buffers and ties (partition 21,627 and 16,757; top 19,404 and 11,472); 113,896 in the final databases, with 6,855 antenna diodes besides | `make cell-count VARIANT=csa2`, partition `csa`/`csa_eco`, top `csa2`/`csa2_eco2` |
