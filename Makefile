@@ -171,11 +171,16 @@ eco-round-partition: $(PARTITION_RESULTS)/settings.tcl
 eco-round-top: $(TOP_RESULTS)/settings.tcl
 	$(call eco_round,beryl_rcmc,$(TOP_RESULTS))
 
-# The top's release: two rounds on its routed database, each routing again
-# the nets that it touches and those on ports and partition pins. The first
-# round's reroute moves hold by a few tens of picoseconds, which the second
-# repairs (run csa2: -0.025 ns at the fast corner after the first round).
-TOP_RELEASE_VARIANT = $(VARIANT)_eco2
+# The top's release: two ECO rounds on its routed database, each routing
+# again the nets that it touches and those on ports and partition pins, then
+# the antenna stage (mk/antenna.mk). The first round's reroute moves hold by
+# a few tens of picoseconds, which the second repairs (run csa2: -0.025 ns at
+# the fast corner after the first round). The antenna stage puts a diode
+# beside each gate that still breaks the rule and routes those nets again,
+# with every other net's guides put back (run csa2_eco2_ant5: 39 nets to 0).
+TOP_ECO2_VARIANT = $(VARIANT)_eco2
+TOP_ECO2 = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(TOP_ECO2_VARIANT)
+TOP_RELEASE_VARIANT = $(VARIANT)_eco2_ant
 TOP_RELEASE = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(TOP_RELEASE_VARIANT)
 PARTITION_RELEASE_VARIANT = $(VARIANT)_eco
 PARTITION_RELEASE = $(WORK_HOME)/results/ihp-sg13g2/rcmc_partition/$(PARTITION_RELEASE_VARIANT)
@@ -187,9 +192,12 @@ PARTITION_RELEASE = $(WORK_HOME)/results/ihp-sg13g2/rcmc_partition/$(PARTITION_R
 $(PARTITION_RELEASE)/6_final.odb: $(PARTITION_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory eco-round-partition ECO_FROM=$(VARIANT) ECO_TO=$(PARTITION_RELEASE_VARIANT) ECO_REROUTE=
 
-$(TOP_RELEASE)/6_final.odb: $(TOP_RESULTS)/6_final.odb
+$(TOP_ECO2)/6_final.odb: $(TOP_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory eco-round-top ECO_FROM=$(VARIANT) ECO_TO=$(VARIANT)_eco ECO_REROUTE=
-	$(MAKE) --no-print-directory eco-round-top ECO_FROM=$(VARIANT)_eco ECO_TO=$(TOP_RELEASE_VARIANT) ECO_REROUTE=
+	$(MAKE) --no-print-directory eco-round-top ECO_FROM=$(VARIANT)_eco ECO_TO=$(TOP_ECO2_VARIANT) ECO_REROUTE=
+
+$(TOP_RELEASE)/6_final.odb: $(TOP_ECO2)/6_final.odb
+	$(MAKE) --no-print-directory antenna-repair-top ANTENNA_FROM=$(TOP_ECO2_VARIANT) ANTENNA_TO=$(TOP_RELEASE_VARIANT)
 
 .PHONY: top-release
 top-release: $(TOP_RELEASE)/6_final.odb

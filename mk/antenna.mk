@@ -17,10 +17,14 @@ check-top-antenna-case:
 # Antenna repair on a routed top, from ANTENNA_FROM into a variant of its
 # own, which ORFS then reports and streams. Sign-off's parasitics of the
 # input come from a run of that check alone, as in an ECO round.
-ANTENNA_FROM ?= $(TOP_RELEASE_VARIANT)
+# The release runs it on 5 threads, as in run csa2_eco2_ant5, since the
+# detailed router's result depends on the thread count.
+ANTENNA_FROM ?= $(TOP_ECO2_VARIANT)
 ANTENNA_TO ?= $(ANTENNA_FROM)_ant
+ANTENNA_THREADS = 5
 ANTENNA_ROUNDS ?= 3
 ANTENNA_GUARD_LENGTH ?=
+ANTENNA_KEEP_GUIDES ?= 1
 ANTENNA_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(ANTENNA_TO)
 
 .PHONY: antenna-repair-top
@@ -31,8 +35,8 @@ antenna-repair-top:
 	FLOW_SETTINGS=$(TOP_RESULTS)/settings.tcl \
 	  ANTENNA_DESIGN=$(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(ANTENNA_FROM)/6_final.odb \
 	  ANTENNA_PARASITICS=$(ECO_SIGNOFF)/$(ANTENNA_FROM)/beryl_rcmc/parasitics ANTENNA_RESULTS=$(ANTENNA_RESULTS) \
-	  ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_GUARD_LENGTH=$(ANTENNA_GUARD_LENGTH) \
-	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/beryl_rcmc/antenna_repair.tcl
+	  ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_GUARD_LENGTH=$(ANTENNA_GUARD_LENGTH) ANTENNA_KEEP_GUIDES=$(ANTENNA_KEEP_GUIDES) \
+	  $(OPENROAD) -exit -no_init -threads $(ANTENNA_THREADS) flow/beryl_rcmc/antenna_repair.tcl
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ANTENNA_RESULTS)/
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ANTENNA_TO) NUM_CORES=$(NUM_CORES) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/beryl_rcmc/config.mk PARTITION_VIEWS=$(PARTITION_RESULTS) do-6_report do-gds

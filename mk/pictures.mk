@@ -1,7 +1,7 @@
 # Pictures of each level's released database, reduced for the repository and
 # named by the variant.
 # The databases are read where they stand and are no prerequisite, since
-# their rules would start the flow. The top's release is variant VARIANT_eco2
+# their rules would start the flow. The top's release is variant VARIANT_eco2_ant
 # and the partition's VARIANT_eco.
 PICTURES = runs/images
 PICTURES_WORK = build/pictures
@@ -32,5 +32,5 @@ COUNT_TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(COUNT_TOP_VARIA
 .PHONY: cell-count
 cell-count:
 	COUNT_PARTITION_PLACED=$(PARTITION_RESULTS)/3_place.odb COUNT_TOP_PLACED=$(COUNT_TOP_RESULTS)/3_place.odb \
-	  COUNT_PARTITION_FINAL=$(PARTITION_RELEASE)/6_final.odb COUNT_TOP_FINAL=$(COUNT_TOP_RESULTS)_eco2/6_final.odb \
+	  COUNT_PARTITION_FINAL=$(PARTITION_RELEASE)/6_final.odb COUNT_TOP_FINAL=$(COUNT_TOP_RESULTS)_eco2_ant/6_final.odb \
 	  $(OPENROAD) -exit -no_init scripts/cell_count.tcl

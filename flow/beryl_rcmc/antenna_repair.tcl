@@ -130,6 +130,50 @@ proc destroy_wires {nets} {
   }
 }
 
+# The incremental global route on a database read from disk writes new
+# guides for every net, so that nets it was not asked to change come out far
+# longer when routed again (run ant3: tbl_wdata[38] from 1.1 to 9.0 mm of
+# guides). With ANTENNA_KEEP_GUIDES = 1, every net's guides are saved before
+# the round's global route, and each net that the round does not repair gets
+# its saved guides back afterwards (a net that had none keeps the new ones).
+proc save_guides {} {
+  set saved [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides]} {
+      dict set saved [$net getName] $guides
+    }
+  }
+  return $saved
+}
+
+proc restore_guides {saved touched} {
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name guides} $saved {
+    if {[dict exists $touched $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry $guides {
+      lassign $entry layer via_layer xl yl xh yh congested jumper term
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $xl $yl $xh $yh] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+    incr restored
+  }
+  return $restored
+}
+
 # the diode goes on the pin's own row, then legalization moves it
 proc add_diode {net iterm name} {
   set block [ord::get_db_block]
@@ -160,9 +204,14 @@ remove_fillers
 set violations [violating_pins $::env(ANTENNA_RESULTS)/antenna_before.rpt]
 utl::info FLW 951 "[llength $violations] violating pins on [llength [lsort -unique [lsearch -all -inline -index 0 -subindices $violations *]]] nets before repair"
 
+set keep_guides [expr {[info exists ::env(ANTENNA_KEEP_GUIDES)] && $::env(ANTENNA_KEEP_GUIDES) eq "1"}]
 for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
   set round_start [clock seconds]
   set block [ord::get_db_block]
+  if {$keep_guides} {
+    set saved_guides [save_guides]
+    utl::info FLW 958 "round $round: guides of [dict size $saved_guides] nets saved"
+  }
   global_route -start_incremental
 
   # a diode beside each violating pin
@@ -253,6 +302,9 @@ for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
   destroy_wires $touched
   global_route -end_incremental
   utl::info FLW 957 "round $round: global route done after [elapsed $round_start]"
+  if {$keep_guides} {
+    utl::info FLW 959 "round $round: saved guides put back on [restore_guides $saved_guides $touched] nets"
+  }
 
   # Note that the incremental global route writes new guides for untouched
   # nets as well, so these nets can come out far longer: the partitions'
