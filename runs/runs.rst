@@ -334,7 +334,7 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - Top on the partition's release
    * - csa2_eco2
      - ``beryl_rcmc``
-     - two ECO rounds with the split of overloaded nets, the top's release
+     - two ECO rounds with the split of overloaded nets
      - +0.139
      - 0.00
      - +0.030
@@ -342,3 +342,13 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0 (sign-off drc passes)
      - 528,665
      - Top on the partition's release
+   * - csa2_eco2_ant5
+     - ``beryl_rcmc``
+     - antenna stage on csa2_eco2 with guides put back, the top's release flow
+     - +0.094
+     - 0.00
+     - +0.028
+     - 
+     - 0 (sign-off drc passes)
+     - 528,880
+     - Antenna stage on the top's release

@@ -8,7 +8,7 @@ The top's release `csa2_eco2`: four partitions in a row along the south edge wit
 
 ## Status
 
-The design is **not signed off**. The partition is: its release `csa_eco` gives **SIGNOFF PASS** in a whole `signoff run`, again at commit 656adc4 with the new partition test (30 checks). The top's release on that partition, `csa2_eco2` (`runs/top_release.rst`), passes every sign-off check but one: 39 nets break the antenna rule, which stays open after three attempts. Its drc, lvs, macros, electrical, clocks and slack all pass now. `signoff/pending` lists every open item with its figure. One `make signoff` from a clean checkout has not yet run end to end; a clean build of the partition reproduced the partition's routing pass for pass before it was stopped.
+The design is **not yet signed off from a clean checkout**. The partition's release `csa_eco` gives **SIGNOFF PASS** in a whole `signoff run`, again at commit 656adc4 with the new partition test (30 checks). The top's release is now `csa2_eco2_ant`: run `csa2`'s two ECO rounds (`csa2_eco2`, `runs/top_release.rst`), then an antenna stage that puts a diode beside each gate that still breaks the rule and routes those nets again with every other net's guides put back (`runs/top_antenna_stage.rst`). On run `csa2_eco2_ant5` that stage took the 39 antenna nets to 0, and the top's whole sign-off run then failed on nothing but the antenna check's pending row, which is now removed, and its record of endpoints, which was renewed (commit 8fcd0f0). `signoff/pending` lists every open item with its figure. One `make signoff` from a clean checkout has not yet run end to end.
 
 Since the first full pass (partition run `base`, top release `grid_eco2`):
 
@@ -32,15 +32,15 @@ Figures below come from the runs named in the last column (`runs/runs.rst` lists
 | Partition outline | about 1.6:1 (plan 1.5:1) at 56% utilization | 862.1 x 1,251.2 um, 1.451:1, 1.0786 mm2 (goal at most 1.079 mm2) | partition run `csa_eco` |
 | Top outline | about 2.5:1 (plan 2.3:1), channels at most 25 um | 3,529.0 x 1,633.0 um, **2.16:1** (missed: the strip needs 366.7 um to route, `runs/top_strip.rst`), 5.7627 mm2 (goal at most 5.763 mm2), 20.2 um channels | top run `csa2` |
 | Cells | about 85,000 placed for the whole design (ceilings 36,000 per partition, 26,000 top) | whole design 105,912 placed, 78,500 without buffers and ties (partition 21,627 and 16,757; top 19,404 and 11,472); 113,896 in the final databases, with 6,855 antenna diodes besides | `make cell-count VARIANT=csa2`, partition `csa`/`csa_eco`, top `csa2`/`csa2_eco2` |
-| Setup after routing, slow corner | no negative slack in any mode | partition **+0.059 ns**; top **+0.139 ns** | sign-off slack, partition run `csa_eco`, top run `csa2_eco2` |
-| Hold after routing | no negative slack in any mode | partition **+0.027 ns**; top **+0.030 ns** | sign-off slack, same runs |
+| Setup after routing, slow corner | no negative slack in any mode | partition **+0.059 ns**; top **+0.094 ns** (+0.139 ns before the antenna stage) | sign-off slack, partition run `csa_eco`, top run `csa2_eco2_ant5` |
+| Hold after routing | no negative slack in any mode | partition **+0.027 ns**; top **+0.028 ns** | sign-off slack, same runs |
 | Flat timing across the hierarchy | no negative slack | slow: setup +0.059 ns (inside a partition), +1.003 ns into and +6.120 ns out of the partitions; hold +0.064 ns, +0.763 ns into and +0.154 ns out of the partitions; fast: setup +2.005 ns, hold +0.023 ns (out of the partitions) | `make check-flat-timing`, same runs |
 | Slew, capacitance, fanout | Liberty's limits | both levels pass | sign-off electrical, same runs |
 | Clocks | sign-off's clock slew and port skew | both levels pass (top port skew 0.376 ns against 0.5) | sign-off clocks, same runs |
 | Static IR drop | 1.0% top, 0.6% partition, at the workload's power | partition 0.186% on VDD and 0.184% on VSS; top 0.556% (6.67 mV) with each partition drawing its own run's 36.05 mW, 183.65 mW in all | sign-off ir, same runs |
 | IR drop and current density at 1.25 times the workload | drop within 2% per rail, density under 70% of the technology LEF limit | drop 0.99% VDD and 1.38% VSS summed over both levels, the top's own VSS share 1.21% over its 1.0% (estimate on the partition's abstract, partition run `base`, top run `grid_eco2`, `runs/handoff.rst`, not rerun on the release); density on the top's release at most 0.512 of the limit (Metal1 of VSS, workload) and 0.498 under memory BIST | `make ir-em` and `make check-current-density` |
 | DRC, LVS | clean | both levels pass; the top's drc takes 18.5 minutes at `-j 4` without the kit's extra rules, as at a release, with the partitions proven by their own clean run | sign-off drc, lvs, partition run `csa_eco`, top runs `csa2` and `csa2_eco2` |
-| Antennas, routing | clean | partition pass; top **39 antenna nets** (open, three attempts in `runs/top_release.rst`), routing passes | sign-off antenna, routing, same runs |
+| Antennas, routing | clean | both levels pass: the top's 39 antenna nets of run `csa2_eco2` went to 0 in the antenna stage (`runs/top_antenna_stage.rst`); routing passes | sign-off antenna, routing, same runs |
 | Memory BIST on the final netlist | passes through the TAP | passes at both levels | sign-off gatesim |
 | Scan shift through every chain | every chain shifts | partition 8 of 8 chains, top 40 of 40 (8 top chains and 4 x 8 partition chains) on the final netlists | `make check-scan-shift`, same runs |
 | Control outputs after reset | none unknown | 11 of 11 known on the final netlists | `make check-reset-xcheck`, same runs |
@@ -66,7 +66,7 @@ The test command is `make ci`, which `.ci/run` calls on every landing: the model
 | `make partition top` | both levels through placement, the top on the partition's views |
 | `make flow-all` | both levels from RTL to GDS and views: the partition's flow variant, its one ECO round (`VARIANT_eco`, the partition's release, whose views the top reads), the top and its two ECO rounds |
 | `make eco-round-partition`, `make eco-round-top` | one ECO round with sign-off's parasitics, from variant `ECO_FROM` to `ECO_TO`; when its repair changes a net it routes again the nets it touches and those on ports and macro pins (`ECO_REROUTE=all` routes every net again), and when it changes none it keeps the routing; the top's detailed router stops after 16 passes |
-| `make top-release` | the top's two ECO rounds on its routed variant, into variant `VARIANT_eco2`, the top's release |
+| `make top-release` | the top's two ECO rounds on its routed variant, into variant `VARIANT_eco2`, then the antenna stage (`make antenna-repair-top`, 5 threads) into `VARIANT_eco2_ant`, the top's release |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` at each level on its release (the partition's beside the top's flow, with the BIST power runs for the current-density check), and the project's own checks; every step runs, and the target fails at the end if any step failed |
 | `make signoff-partition`, `make signoff-top` | the whole sign-off run of one level's release (`SIGNOFF_VARIANT` names another variant) |
 | `make own-checks` | floorplan, SRAM-reset, scan shift, reset, flat timing, current density and the strict antenna deck on the sign-off runs' results |
