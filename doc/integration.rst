@@ -30,7 +30,7 @@ Clocks
 
 In scan shift ``axi_aclk`` is not divided, so the chip's clock generator must be able to pass ``clk`` to both pins.
 
-The register handshake between the two domains has no synchronizer. The core side reads the AXI side's request flag on every ``clk`` edge, and the AXI side reads the response flag on every ``axi_aclk`` edge, so these paths are timed as synchronous paths, with one ``clk`` period for setup at the tightest and zero cycles for hold. Inside the block a buffer chain on ``axi_aclk`` brings the AXI registers to the insertion delay of the core tree (4.79 ns against a core mean of 4.25 ns at the slow corner in the top's release ``csa2_eco2``), which holds only if the two edges are aligned at the pins. A buffer chain in front of each partition's clock pin likewise brings the partitions' flops to the core mean. An ``axi_aclk`` edge later than the ``clk`` edge takes setup margin from the paths into the core and hold margin from the paths out of it, and an earlier edge does the reverse. The Liberty view has no arcs for these internal paths, so any offset between the pins must be checked on the block's netlist and SPEF with the two clocks related as in the block's SDC. An ``axi_aclk`` that is not derived from ``clk`` is not supported, because a register access could then be lost or corrupted without any error response.
+The register handshake between the two domains has no synchronizer. The core side reads the AXI side's request flag on every ``clk`` edge, and the AXI side reads the response flag on every ``axi_aclk`` edge, so these paths are timed as synchronous paths, with one ``clk`` period for setup at the tightest and zero cycles for hold. Inside the block a buffer chain on ``axi_aclk`` brings the AXI registers to the insertion delay of the core tree (4.79 ns against a core mean of 4.25 ns at the slow corner in run ``csa2_eco2``, whose clock tree the release ``csa2_eco2_ant`` keeps, since its antenna stage routes no clock net again), which holds only if the two edges are aligned at the pins. A buffer chain in front of each partition's clock pin likewise brings the partitions' flops to the core mean. An ``axi_aclk`` edge later than the ``clk`` edge takes setup margin from the paths into the core and hold margin from the paths out of it, and an earlier edge does the reverse. The Liberty view has no arcs for these internal paths, so any offset between the pins must be checked on the block's netlist and SPEF with the two clocks related as in the block's SDC. An ``axi_aclk`` that is not derived from ``clk`` is not supported, because a register access could then be lost or corrupted without any error response.
 
 Resets
 ------
@@ -60,7 +60,7 @@ The SRAM contents are kept through every reset, so the tables need not be loaded
 Port budgets and loads
 ----------------------
 
-The block is timed with the external delays below, in every mode. They are counted from the clock at the block's own port registers rather than from the clock pin. The core tree's mean register arrival at the slow corner is 4.248 ns after ``clk`` in the top's release ``csa2_eco2`` (2.670 ns typical, 1.816 ns fast), and the chip's clock tree must deliver the neighbouring registers' clock at that latency for the budgets to hold. Minimum delays are 0 on every port, so data into the block must be held until the clock has reached the block's registers. Every input is timed as driven by an ``sg13g2_buf_4``, and every output as loaded with 20 fF. A chip-level driver or load beyond these must be checked against the block's Liberty view.
+The block is timed with the external delays below, in every mode. They are counted from the clock at the block's own port registers rather than from the clock pin. The core tree's mean register arrival at the slow corner is 4.248 ns after ``clk`` in run ``csa2_eco2``, whose tree the release keeps (2.670 ns typical, 1.816 ns fast), and the chip's clock tree must deliver the neighbouring registers' clock at that latency for the budgets to hold. Minimum delays are 0 on every port, so data into the block must be held until the clock has reached the block's registers. Every input is timed as driven by an ``sg13g2_buf_4``, and every output as loaded with 20 fF. A chip-level driver or load beyond these must be checked against the block's Liberty view.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ Power
 
 The supply nets are ``VDD`` and ``VSS``. The SRAM array supply is joined to ``VDD`` inside the block. Each rail has six taps on TopMetal2, three on the outermost strap along the north edge and three on the outermost strap along the south edge. Each tap is a 20 um length of a 10 um wide strap, centred at one sixth, one half and five sixths of the block width (588.16, 1,764.48 and 2,940.79 um from the west edge). The chip grid must connect all twelve taps.
 
-The block's drop limits cover the path from its taps inward. They are 1.0% in the top grid and 0.6% in a partition at the peak workload's power, which together make 2% at 1.25 times that power. The drop in the chip grid up to the taps is not part of that figure and must be budgeted by the chip. The measured drops are 0.169% on ``VDD`` and 0.136% on ``VSS`` in a partition (run ``base``) and 0.49% on ``VDD`` in the top grid (run ``grid_eco2``). The top's figure is an estimate, because the partitions draw only the currents that their abstract views state.
+The block's drop limits cover the path from its taps inward. They are 1.0% in the top grid and 0.6% in a partition at the peak workload's power, which together make 2% at 1.25 times that power. The drop in the chip grid up to the taps is not part of that figure and must be budgeted by the chip. At the workload's power sign-off measures 0.186% on ``VDD`` and 0.184% on ``VSS`` in a partition (release ``csa_eco``) and 0.556% in the top grid with each partition drawing its own run's power (release ``csa2_eco2_ant``). At 1.25 times the power the two levels sum to 0.93% at most, under memory BIST 0.85% (run record "Hand-off views and the grid at 1.25 times the power"). The top's figures are estimates, because the partitions draw their currents as their abstract views place them.
 
 Software
 --------
@@ -160,11 +160,11 @@ Scan
    * - Chains
      - Load
      - Unload
-     - Length (run ``base``)
+     - Length (release ``csa_eco``)
    * - Eight in each partition, identical in all four copies
      - ``scan_in[7:0]``, shared by the four partitions
      - ``scan_out[8p+7:8p]`` for partition p
-     - 232 to 234 flops
+     - 226 to 232 flops
    * - Eight at the top
      - ``scan_in[15:8]``
      - ``scan_out[39:32]``
@@ -214,7 +214,7 @@ A command issued while the core is in reset is lost and never answered, so the p
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels in ``build/handoff/``, from the released partition (run ``base``) and the released top (run ``grid_eco2``).
+``make handoff`` builds the views of both levels in ``build/handoff/``, from the released partition (``csa_eco``) and the released top (``csa2_eco2_ant``).
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +234,9 @@ Hand-off views
    * - SDC
      - Constraints of each level for the modes ``func``, ``shift``, ``capture`` and ``mbist``
 
-The SDC selects its mode from ``SIGNOFF_MODE`` (``func`` by default) and sources the sign-off command's SDC library for the mean clock arrival, which a chip flow without that command must replace. The IR-drop and current-density reports are produced by sign-off and the project's current-density check, and ``make handoff`` does not copy them.
+The SDC selects its mode from ``SIGNOFF_MODE`` (``func`` by default) and sources the sign-off command's SDC library for the mean clock arrival, which a chip flow without that command must replace. The IR-drop and current-density reports at 1.25 times the power are built by ``make ir-em`` into ``build/handoff/ir_em/``.
+
+Each level's Liberty view was compared, port by port, with that level's own routed timing at the same corner (``build/handoff/view_arcs.txt``). The routed timing carries the 5% derate and the views do not, so the views read about 5% less on each arc: clock to output is earlier at its maximum and later at its minimum, and setup and hold slack at inputs are smaller. The largest differences are on ``scan_en``'s setup: 0.235 ns slow, 0.148 ns typical and 0.097 ns fast in the partition, and 0.458, 0.287 and 0.190 ns at the top. On the data ports at the top's slow corner ``out_data[0]`` reads 5.378 ns routed against 5.121 ns in the view, and ``in_data[0]``'s setup slack -2.601 ns against -2.848 ns. A chip-level timing run on the views should therefore add the 5% derate, or use the netlist and SPEF.
 
 Known limitations
 -----------------
@@ -248,17 +250,14 @@ The block is not signed off. The partition's release ``csa_eco`` passes its sign
      - Item
      - State
    * - ``beryl_rcmc``
-     - Antennas
-     - 39 nets break the antenna rule (run ``csa2_eco2``): gates at the far end of long strip wires, most of them buffers that timing repair added after the diodes went in, strip registers and parameter SRAM pins. Three attempts are recorded in the run record "Top on the partition's release"; the two that mended more left the ECO round's reroute congested and are not released.
+     - Antennas across the partitions' edges
+     - Sign-off's antenna check passes at both levels, but it reads each partition through its abstract. The kit's antenna deck made stricter (``make check-top-antenna``) finds 72 markers over a ratio of 220 on the top's GDS (run ``csa2_eco2_ant5``), worst 289.0: 16 gate polygons of 8 gates, all inside the partitions' outlines and five of them within 30 um of a partition's north edge, where its inputs are. Sign-off's check of the partition alone passes them, since there its input pins count as the nets' ends; the wire that reaches them comes from the top. The listed limit is 200, and a ratio up to 220 may stand.
    * - ``beryl_rcmc``
      - Outline
      - 2.16:1 against about 2.5:1, because the lower strips that would meet it did not route globally.
    * - ``rcmc_partition``
      - Utilization
      - 49.4% against 56%, because the carry-save arithmetic took 12% of the cell area out of the outline fixed at freeze; one port register (``fill_done``) stands 103 um from its pin against 100.
-   * - both
-     - Drop at 1.25 times the workload
-     - The hand-off's drop run, which feeds each partition's power at its pins, took the top's VSS drop to 1.21% of the supply, over the top's 1.0% share, and the two levels to 1.38% against 2% (runs ``base`` and ``grid_eco2``, an estimate, not yet rerun on the releases). Sign-off's own drop on the top's release, with each partition drawing its run's power, is 0.556% at the workload's power.
 
 ``make signoff`` has not been run end to end from a clean checkout.
 

@@ -111,10 +111,12 @@ check-handoff-lef-case:
 
 # Drop and current density at 1.25 times each activity's power. Static drop
 # and currents are linear in the load currents, so sign-off's figures are
-# scaled by 1.25. Sign-off's run of the top counts the partitions at 0 W, so
-# the top is run again with each partition drawing its own run's power at its
-# supply pins (scripts/ir_em_grid.tcl), and once without them to compare
-# that run with sign-off's.
+# scaled by 1.25. The top is run again with each partition drawing its own
+# run's power for the activity at its supply pins (scripts/ir_em_grid.tcl),
+# and once without them. Sign-off's run of the top counts each partition at
+# its workload run's power, so scripts/ir_em_report.py compares it with the
+# own workload run with the partitions; with a sign-off that counts them at
+# 0 W it compares it with the run without them.
 IR_EM = $(HANDOFF)/ir_em
 PARTITION_BIST ?= $(BIST_OUT)/rcmc_partition
 TOP_BIST ?= $(BIST_OUT)/beryl_rcmc

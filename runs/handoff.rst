@@ -1,32 +1,40 @@
 Hand-off views and the grid at 1.25 times the power
 =====================================================
 
-The views and grid reports were built from the current releases: the partition's flow variant ``base`` (``VARIANT=grid`` reads it through its link) and the top's ``grid_eco2``, with sign-off's outputs of both (the top's from its release run).
+The views and grid reports below were built from the releases: the partition's ``csa_eco`` (read as ``csa2_eco`` through its link) and the top's ``csa2_eco2_ant``, the antenna stage run again through ``make antenna-repair-top`` and equal byte for byte in its DEF and database to run ``csa2_eco2_ant5``. Each sign-off output they read is of the same database byte for byte: the partition's whole run of ``csa_eco``, the top's whole run of ``csa2_eco2_ant5`` and the BIST power runs of both (``make bist-ir-partition bist-ir-top VARIANT=csa2``). The clean build of ``make signoff`` at commit fe16401 reproduced the partition's release byte for byte (its DEF and views against ``csa_eco``'s); its top is compared in the README.
 
 Commands::
 
-    make handoff VARIANT=grid TOP_SIGNOFF=build/signoff_eco2/beryl_rcmc
-    make ir-em VARIANT=grid TOP_SIGNOFF=build/signoff_eco2/beryl_rcmc
-    make check-handoff-lef-case VARIANT=grid
+    make handoff VARIANT=csa2 TOP_SIGNOFF=build/signoff_ant5 PARTITION_SIGNOFF=build/signoff/rcmc_partition
+    make bist-ir-partition bist-ir-top VARIANT=csa2
+    make ir-em VARIANT=csa2 TOP_SIGNOFF=build/signoff_ant5 PARTITION_SIGNOFF=build/signoff/rcmc_partition
 
-The flow's ``settings.tcl`` of both levels predate ``LAYER_PARASITICS_FILE``, so both targets ran with copies of them that name the platform's ``setRC.tcl`` there (``HANDOFF_PARTITION_SETTINGS``, ``HANDOFF_TOP_SETTINGS``). With a level's own ``parasitics.tcl``, ``flow/abstract.tcl`` stops in its one-corner session (``[ERROR STA-0107] slow is not the name of a scene``), so no view can be written until that is settled. Every view here reads a SPEF, which sets all wire parasitics, so the choice of file does not change them.
+``make handoff`` took about 6 minutes and passed every step, and ``make ir-em`` printed "ir-em: 0 failing".
 
 Views
 -----
 
-Sign-off's final database of each level is byte for byte the released ``6_final.odb``, so its parasitics by corner were used for the Liberty views and delivered as SPEF. Both LEF abstracts and GDS pass the hand-off check:
+Both LEF abstracts and GDS pass the hand-off check (``scripts/handoff_lef_check.py``):
 
 .. code-block:: text
 
+    rcmc_partition
+    pin edges and layers            0 of 380 pins misplaced                                           PASS
+    obstruction layers              Metal1 to Metal5, 0 missing                                       PASS
+    antenna areas                   378 of 378 signal pins have ANTENNAGATEAREA and ANTENNADIFFAREA   PASS
+    size                            LEF 862.08 x 1251.18, GDS 862.08 x 1251.18 um                     PASS
+    pins against GDS                380 LEF pins, 380 GDS labels, 412 GDS pin shapes, 0 faults        PASS
+    obstructions cover GDS          6 layers, 0 not covered                                           PASS
+    beryl_rcmc
     pin edges and layers            0 of 329 pins misplaced                                           PASS
+    obstruction layers              Metal1 to TopMetal1, 0 missing                                    PASS
     antenna areas                   327 of 327 signal pins have ANTENNAGATEAREA and ANTENNADIFFAREA   PASS
+    size                            LEF 3528.96 x 1632.96, GDS 3528.96 x 1632.96 um                   PASS
     pins against GDS                329 LEF pins, 339 GDS labels, 339 GDS pin shapes, 0 faults        PASS
     obstructions cover GDS          7 layers, 0 not covered                                           PASS
-    block rcmc_partition            4 placed, 222014 shapes, metal as in its own GDS                  PASS
+    block rcmc_partition            4 placed, 190152 shapes, metal as in its own GDS                  PASS
 
-The bad case (the partition's LEF with ``bist_addr[0]`` moved by 4.8 um and ``tbl_write`` left out) fails on ``pins against GDS`` with exactly those two pins. The first run of the check at the top failed twice on its own rules and was corrected: the supply taps lie inside the outline rather than on it, so each is now counted to the half it lies in, and the merged GDS holds a second copy of every library cell's shapes, so the block is compared by its own wiring and instances.
-
-The Liberty views agree with each level's routed timing at the same corner to within the 5% derate, which the routed timing carries and the views do not (``build/handoff/view_arcs.txt``).
+The Liberty views were written one corner a session from the constraints without a driving cell, and both levels now carry the scan arcs, the top's included (``scan_out[0]`` clock to output 7.07 ns slow, ``scan_en`` setup), which the hand-off of the earlier top release ``grid_eco2`` lacked (``make handoff`` failed there on ``scan_out[0]`` and ``scan_en``). ``build/handoff/view_arcs.txt`` sets each view's port arcs beside the routed level's own timing at the same corner, 144 rows in all. The routed timing carries the 5% derate, which the views do not. The largest difference at each corner is on ``scan_en``'s setup:
 
 .. list-table:: Largest difference between view and routed timing, ns
    :header-rows: 1
@@ -36,58 +44,95 @@ The Liberty views agree with each level's routed timing at the same corner to wi
      - Typical
      - Fast
    * - ``rcmc_partition``
-     - 0.250
-     - 0.154
-     - 0.098
+     - 0.235
+     - 0.148
+     - 0.097
    * - ``beryl_rcmc``
-     - 0.391
-     - 0.242
-     - 0.160
+     - 0.458
+     - 0.287
+     - 0.190
 
-The partition's views carry the scan arcs (``scan_out`` clock to output 2.96 ns slow, ``scan_mode`` setup 0.44 ns). The top's do not: its constraints hold ``scan_mode`` at 0, cut every path through the partitions' ``scan_out`` and set no setup on ``scan_en`` in the session that writes the views, so ``make handoff`` fails on ``scan_out[0]`` and ``scan_en`` at every corner.
+On the data ports the difference is about 5% of the arc: at the top's slow corner ``out_data[0]`` reads 5.378 ns routed and 5.121 ns in the view, and ``in_data[0]``'s setup -2.601 ns against -2.848 ns. The view is the later on clock to output at its maximum and the earlier at its minimum. The integration notes give these figures.
 
 Grid at 1.25 times the power
 ----------------------------
 
-Static drop and segment currents are linear in the load currents, so sign-off's figures are scaled by 1.25. Sign-off's run of the top counts the four partitions at 0 W (``u_part0 rcmc_partition 0.0 0.0 0.0 0.0`` in ``power/instances.tsv``, ``Total power : 3.88e-02 W`` in its ``ir/VDD.log``), so its drop at the top leaves out 80% of the current. The top was therefore analysed again with each partition drawing its own run's power at its supply pins, and once without them. On the same cells that run reads 4.85 mV on VDD where sign-off reads 5.85 mV, and 10.8 mV on VSS where sign-off reads 4.48 mV, so the VDD figures are scaled up by the ratio and the VSS figures kept. The top's figures rest on the partition's abstract and are estimates. Power is at the typical corner.
+Static drop and segment currents are linear in the load currents, so each run's figures are scaled by 1.25. Sign-off 1.6d's run of the top now counts each partition at its own workload run's power (36.05 mW; its instance table still lists them at 0 W), so the first version of ``scripts/ir_em_report.py``, which added four partitions to sign-off's top power and compared sign-off's drop with the own run without partitions, counted them twice (327.86 mW in place of 183.66 mW) and scaled the top's drop by 1.36 in place of 1.12. The script now takes the top's own cells from the instance table, and compares sign-off's drop with the own run in which the partitions draw their workload power, the same load in both. That factor serves the BIST run as well, where the own run draws the partitions' BIST power (31.62 mW) and sign-off still counts their workload power. Given an instance table with the wrong columns, the script fails ("does not start with the columns instance, ..., total_w") and exits 1.
 
-.. list-table:: Drop at 1.25 times the power, mV (share of 1.2 V)
+.. code-block:: text
+
+    activity    partition mW  top cells mW  top, sign-off mW  whole mW  scaled mW
+    workload           36.05         39.45            183.66    183.66     229.57
+    bist               31.62         39.58            183.78    166.05     207.56
+
+.. list-table:: Drop at 1.25 times the power, mV (share of 1.2 V); limit 24.0 mV (2%) summed over both levels
    :header-rows: 1
 
    * - Activity
      - Rail
      - Partition
-     - Top, sign-off alone
-     - Top, with partitions
-     - Sum (limit 24.0 mV, 2%)
-   * - Workload, 190.4 mW
+     - Top, sign-off
+     - Top, own run with partitions
+     - Top, used
+     - Sum
+   * - Workload
      - VDD
-     - 2.53 (0.21%)
-     - 7.32 (0.61%)
-     - 9.36 (0.78%)
-     - 11.88 (0.99%)
+     - 2.75 (0.23%)
+     - 8.33 (0.69%)
+     - 7.42
+     - 8.33 (0.69%)
+     - 11.09 (0.92%)
    * - Workload
      - VSS
-     - 2.04 (0.17%)
-     - 5.60 (0.47%)
-     - 14.53 (1.21%)
-     - 16.57 (1.38%)
-   * - BIST, 170.2 mW
+     - 2.79 (0.23%)
+     - 8.31 (0.69%)
+     - 7.94
+     - 8.31 (0.69%)
+     - 11.10 (0.93%)
+   * - BIST
      - VDD
-     - 1.72 (0.14%)
-     - 6.26 (0.52%)
-     - 8.02 (0.67%)
-     - 9.75 (0.81%)
+     - 2.26 (0.19%)
+     - 8.33 (0.69%)
+     - 6.66
+     - 7.48 (0.62%)
+     - 9.74 (0.81%)
    * - BIST
      - VSS
-     - 1.59 (0.13%)
-     - 4.98 (0.42%)
-     - 14.65 (1.22%)
-     - 16.24 (1.35%)
+     - 2.01 (0.17%)
+     - 8.31 (0.69%)
+     - 7.82
+     - 8.19 (0.68%)
+     - 10.20 (0.85%)
 
-Both sums meet 2%, but the top's VSS drop exceeds its own share of 1.0% at 1.25 times the power (0.97% at the power itself), where sign-off reads 0.37%. The worst VSS node is in the strip above ``u_part0`` (``clkbuf_6_9_0_clk_regs`` at 294.2, 1308.2).
+Every sum meets 2%, and each level meets its own share (0.6% in the partition, 1.0% at the top). The top's figures rest on the partition's abstract and are estimates; power is at the typical corner.
 
-Current density is ``scripts/current_density.py`` on sign-off's currents (partition) and on the top's run with partitions. Every layer is under 70% of ``DCCURRENTDENSITY``; the largest shares are Metal1 at the top (0.518, VDD, workload) and in the partition (0.169), and the via stacks at the top (0.391). The full reports are in ``build/handoff/ir_em/``.
+Current density is ``scripts/current_density.py`` on sign-off's currents (partition) and on the top's own run with partitions, each scaled by 1.25. Every layer of both rails stays under 70% of ``DCCURRENTDENSITY``. The largest share per level and activity, as a fraction of ``DCCURRENTDENSITY``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Activity
+     - VDD
+     - VSS
+   * - ``rcmc_partition``
+     - workload
+     - 0.292 (Metal1)
+     - 0.195 (Metal1)
+   * - ``rcmc_partition``
+     - BIST
+     - 0.228 (Metal1)
+     - 0.183 (Metal1)
+   * - ``beryl_rcmc``
+     - workload
+     - 0.549 (Metal1)
+     - 0.395 (Metal1)
+   * - ``beryl_rcmc``
+     - BIST
+     - 0.549 (Metal1)
+     - 0.372 (Metal1)
+
+The top's via stacks reach 0.334 (Via1 to Via4 of VDD), TopVia1 0.278, and TopMetal2 0.147. The full per-layer table is ``build/handoff/ir_em/summary.txt``. The project's own check on sign-off's currents alone (``make check-current-density``), which leaves the partitions' currents out of the top's grid, reads at most 0.510 of the 70% limit at the top.
 
 Not checked
 -----------

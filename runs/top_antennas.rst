@@ -243,3 +243,8 @@ Not done
 - Sign-off's timing, parasitics, routing, drc and lvs were not run on any repaired database. Its timing figures above are the flow's extraction only.
 - The strict deck did not run on ``ant4``.
 - The stage's timing effect was not separated from the reroute's. A diode adds 1.1 fF, which is small beside the detours.
+
+Guides put back (later)
+-----------------------
+
+The next step named above was taken on the top's later release: with every net's guides saved before the round's global route and put back on each net that the round does not repair, the stage took run ``csa2_eco2``'s 39 antenna nets to 0 in two rounds with the total wire length unchanged, and sign-off passed with +0.094 ns of setup (run ``csa2_eco2_ant5``, record "Antenna stage on the top's release"). The stage is now part of the top's release. The strict deck on that run still finds 72 markers over 220 (worst 289.0, against 456 markers and 607.0 on ``csa2_eco2``), on 8 gates inside the partitions' outlines, which the top's diodes do not reach.

@@ -31,6 +31,21 @@ def power_mw(folder):
         return None
 
 
+# the sum of an instances table's total power, in mW
+def table_mw(path):
+    try:
+        with open(path, newline="") as stream:
+            reader = csv.reader(stream, delimiter="\t")
+            header = next(reader, None)
+            if not header or header[0] != "instance" or header[-1] != "total_w":
+                fail(f"{path} does not start with the columns instance, ..., total_w")
+                return None
+            return sum(float(row[-1]) for row in reader) * 1e3
+    except (OSError, ValueError, IndexError) as error:
+        fail(f"{path}: {error}")
+        return None
+
+
 # worst drop of a rail from a NET.voltage.csv, and the worst at instances matching a prefix
 def drops(path, net, prefix=None):
     worst = None
@@ -100,22 +115,46 @@ def main():
         if not read.is_file() or not filecmp.cmp(read, release, shallow=False):
             fail(f"{level} {activity}: {read} is not the released {release}")
 
+    # Sign-off's power of the top counts each partition at its own run's
+    # power, while its instances table lists the partitions at 0 W, so the
+    # top's own cells are the table's sum and the whole is that plus four
+    # partitions.
     print(f"Power at the typical corner, and the scale of {POWER_SCALE}")
     print()
-    print(f"{'activity':10} {'partition mW':>13} {'top mW':>8} {'total mW':>9} {'scaled mW':>10}")
+    print(f"{'activity':10} {'partition mW':>13} {'top cells mW':>13} {'top, sign-off mW':>17} {'whole mW':>9} {'scaled mW':>10}")
     power = {}
     for activity in ("workload", "bist"):
         partition = power_mw(runs["rcmc_partition", activity])
-        top = power_mw(runs["beryl_rcmc", activity])
-        power[activity] = (partition, top)
-        if partition is not None and top is not None:
-            total = 4 * partition + top
-            print(f"{activity:10} {partition:13.2f} {top:8.2f} {total:9.2f} {total * POWER_SCALE:10.2f}")
+        signoff_top = power_mw(runs["beryl_rcmc", activity])
+        cells = table_mw(runs["beryl_rcmc", activity] / "power" / "instances.tsv")
+        power[activity] = (partition, signoff_top, cells)
+        if None not in (partition, signoff_top, cells):
+            whole = 4 * partition + cells
+            print(f"{activity:10} {partition:13.2f} {cells:13.2f} {signoff_top:17.2f} {whole:9.2f} {whole * POWER_SCALE:10.2f}")
     print()
 
     # Drop at 1.25 times the power. The top's figure is its own run with the
-    # partitions drawing, scaled up where its run without them read less
-    # than sign-off's on the same cells.
+    # partitions drawing, scaled up where that run reads less than sign-off's
+    # on the same load. Where sign-off's power of the top holds the
+    # partitions (over 1% above its own cells), its run is compared with the
+    # own run with the partitions drawing in the workload, where both count
+    # them at the workload's power, and that factor serves both activities;
+    # otherwise with the own run without them, activity by activity.
+    partitions_in_signoff = None
+    if None not in power["workload"]:
+        partitions_in_signoff = power["workload"][1] > 1.01 * power["workload"][2]
+    calibration = {}
+    for net in NETS:
+        signoff_top, _ = drops(runs["beryl_rcmc", "workload"] / "ir" / f"{net}.voltage.csv", net)
+        with_blocks, _ = drops(arguments.top_runs / "workload_with" / f"{net}.voltage.csv", net)
+        if partitions_in_signoff and None not in (signoff_top, with_blocks):
+            calibration[net] = max(1.0, signoff_top / with_blocks)
+    if partitions_in_signoff is None:
+        fail("no power of the top's sign-off run, so its drop can't be compared")
+    else:
+        print("Sign-off's top counts the partitions' power: " + ("yes, factors from the workload run with them" if partitions_in_signoff
+                                                                  else "no, factors from the runs without them"))
+        print()
     print(f"Static drop at {POWER_SCALE} times the power, mV (% of {SUPPLY} V)")
     print()
     print(f"{'activity':10} {'rail':5} {'partition':>16} {'top, sign-off':>16} {'top, own run':>14} {'top, at blocks':>15} "
@@ -129,7 +168,13 @@ def main():
             if None in (partition, signoff_top, with_blocks, without) or at_blocks is None:
                 fail(f"{activity} {net}: a drop is missing")
                 continue
-            factor = max(1.0, signoff_top / without)
+            if partitions_in_signoff:
+                if net not in calibration:
+                    fail(f"{activity} {net}: no workload drop to compare with sign-off's")
+                    continue
+                factor = calibration[net]
+            else:
+                factor = max(1.0, signoff_top / without)
             top = with_blocks * factor * POWER_SCALE
             part = partition * POWER_SCALE
             total = top + part

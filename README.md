@@ -64,7 +64,7 @@ The test command is `make ci`, which `.ci/run` calls on every landing: the model
 | Target | What it builds |
 | --- | --- |
 | `make partition top` | both levels through placement, the top on the partition's views |
-| `make flow-all` | both levels from RTL to GDS and views: the partition's flow variant, its one ECO round (`VARIANT_eco`, the partition's release, whose views the top reads), the top and its two ECO rounds |
+| `make flow-all` | both levels from RTL to GDS and views: the partition's flow variant, its one ECO round (`VARIANT_eco`, the partition's release, whose views the top reads), the top, its two ECO rounds and its antenna stage (`VARIANT_eco2_ant`, the top's release) |
 | `make eco-round-partition`, `make eco-round-top` | one ECO round with sign-off's parasitics, from variant `ECO_FROM` to `ECO_TO`; when its repair changes a net it routes again the nets it touches and those on ports and macro pins (`ECO_REROUTE=all` routes every net again), and when it changes none it keeps the routing; the top's detailed router stops after 16 passes |
 | `make top-release` | the top's two ECO rounds on its routed variant, into variant `VARIANT_eco2`, then the antenna stage (`make antenna-repair-top`, 5 threads) into `VARIANT_eco2_ant`, the top's release |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` at each level on its release (the partition's beside the top's flow, with the BIST power runs for the current-density check), and the project's own checks; every step runs, and the target fails at the end if any step failed |
@@ -72,7 +72,8 @@ The test command is `make ci`, which `.ci/run` calls on every landing: the model
 | `make own-checks` | floorplan, SRAM-reset, scan shift, reset, flat timing, current density and the strict antenna deck on the sign-off runs' results |
 | `make check-booth-sum` | the Booth digits and carry-save sums against exact arithmetic, in the design's three uses |
 | `make handoff` | GDS, LEF with antenna values, Liberty by corner written a corner a session, netlists, SPEF by corner and SDC by mode of both levels in `build/handoff/`, with the LEF-against-GDS check and the views' arcs against routed timing |
-| `make ir-em` | drop and current density per rail and layer at 1.25 times the workload and under memory BIST, in `build/handoff/ir_em/` |
+| `make ir-em` | drop and current density per rail and layer at 1.25 times the workload and under memory BIST, in `build/handoff/ir_em/` (after `make signoff`, which writes the sign-off and BIST runs that it reads) |
+| `make antenna-repair-top` | the antenna stage alone, from `ANTENNA_FROM` (default `VARIANT_eco2`) into `ANTENNA_TO`, on 5 threads |
 | `make fit-wire-capacitance` | the wire capacitance per layer fitted to sign-off's extraction of each release |
 | `make pictures-partition`, `make pictures-top`, `make cell-count` | the layout pictures in `runs/images/` and the cell count by class |
 | `make eco-top-grid VARIANT=v` | the top's channel straps added to variant v's final database, into variant v_grid |
