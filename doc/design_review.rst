@@ -114,7 +114,7 @@ The plan was reviewed against the statement of work before design work began, by
      - minor
      - Held data is qualified by a synchronized toggle, and the flags are frozen before done is sent.
      - ``test=bist`` (runs at two TCK phases, RTL assertion that the flags are stable while the synchronized done is high), sign-off clock-domain crossing check
-     - passed on RTL at two TCK phases; sign-off's crossing check not yet run
+     - passed on RTL at two TCK phases; sign-off's crossings check passes on the top's release (14 of 14 items, release 1.0 run at commit 31d6375), which checks the scheme's structure and leaves the data's stability to the bench
    * - DR-18
      - A one-cycle core pulse between two ``axi_clk`` edges is not seen, and ``s_axi_rvalid`` hangs.
      - minor

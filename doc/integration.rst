@@ -241,7 +241,7 @@ Each level's Liberty view was compared, port by port, with that level's own rout
 Known limitations
 -----------------
 
-The block is not signed off. The partition's release ``csa_eco`` passes its sign-off. The top's release ``csa2_eco2`` passes every sign-off check except antennas. The items below are open, and each stands in the pending list of the sign-off configuration or the project's own checks. Top-level timing figures rest on the partitions' abstract views and are estimates, and the project's flat timing of both levels passes at both corners.
+Release 1.0 (commit 31d6375) gives SIGNOFF PASS at both levels in one ``make signoff`` from a clean checkout (run record "Release 1.0 from a clean checkout"): the partition's release ``base_eco`` and the top's ``base_eco2_ant``, whose sign-off figures equal those of the development runs ``csa_eco`` and ``csa2_eco2_ant`` named in these notes. The block still misses the targets below, which the project's own checks measure; each stands in the pending list of the sign-off configuration or in the project's own checks. Top-level timing figures rest on the partitions' abstract views and are estimates, and the project's flat timing of both levels passes at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +258,6 @@ The block is not signed off. The partition's release ``csa_eco`` passes its sign
    * - ``rcmc_partition``
      - Utilization
      - 49.4% against 56%, because the carry-save arithmetic took 12% of the cell area out of the outline fixed at freeze; one port register (``fill_done``) stands 103 um from its pin against 100.
-
-``make signoff`` has not been run end to end from a clean checkout.
 
 The block also has these lasting limitations:
 

@@ -352,3 +352,23 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0 (sign-off drc passes)
      - 528,880
      - Antenna stage on the top's release
+   * - release 1.0 (``base_eco``)
+     - ``rcmc_partition``
+     - ``make signoff`` from a clean checkout at commit 31d6375, SIGNOFF PASS
+     - +0.059
+     - 0.00
+     - +0.027
+     - 
+     - 0 (sign-off drc passes)
+     - 335,376
+     - Release 1.0 from a clean checkout
+   * - release 1.0 (``base_eco2_ant``)
+     - ``beryl_rcmc``
+     - ``make signoff`` from a clean checkout at commit 31d6375, SIGNOFF PASS
+     - +0.094
+     - 0.00
+     - +0.028
+     - 
+     - 0 (sign-off drc passes)
+     - 528,883
+     - Release 1.0 from a clean checkout
