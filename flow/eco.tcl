@@ -63,6 +63,49 @@ proc masters {} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(ECO_ROUTE_TCL)
 
+# repair_design counts an antenna diode's pin as fanout, while sign-off counts
+# it as capacitance alone (its check of the kit's fanout limit of 8 reads the
+# gates only). On the development ECO of release 1.1 the detailed route
+# stage's ten diodes on the BIST write data (six gates) made the repair split
+# that net with an sg13g2_buf_1, which sign-off read at -1.551 ns
+# (runs/input_diodes.rst). Where the diodes alone take a net over the limit,
+# they leave the net for the repair and join it again after; the repair then
+# reads about 1.1 fF less on such a net for each diode, and sign-off's
+# electrical check reads their load.
+proc repair_design_signoff_fanout {args} {
+  set limit 8
+  set off {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set diodes {}
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match "sg13g2_antenna*" [[[$iterm getInst] getMaster] getName]]} {
+        lappend diodes $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {[llength $diodes] && $loads <= $limit && $loads + [llength $diodes] > $limit} {
+      foreach iterm $diodes {
+        lappend off [list $iterm $net]
+        $iterm disconnect
+      }
+    }
+  }
+  utl::info FLW 968 "[llength $off] diodes leave their nets for repair_design, which would count them as fanout"
+  repair_design {*}$args
+  foreach pair $off {
+    lassign $pair iterm net
+    $iterm connect $net
+  }
+}
+
 # Hold delay cells that routing left on setup-critical paths become plain
 # buffers, because repair_timing neither removes nor shrinks them, and hold is
 # repaired again after. They are swapped rather than removed, which the

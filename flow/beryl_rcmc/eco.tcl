@@ -128,9 +128,9 @@ split_overloaded_nets sg13g2_buf_8
 
 # slew, capacitance and fanout first
 if {[info exists ::env(ECO_DESIGN_MARGIN)] && $::env(ECO_DESIGN_MARGIN) ne ""} {
-  repair_design -cap_margin $::env(ECO_DESIGN_MARGIN) -slew_margin $::env(ECO_DESIGN_MARGIN)
+  repair_design_signoff_fanout -cap_margin $::env(ECO_DESIGN_MARGIN) -slew_margin $::env(ECO_DESIGN_MARGIN)
 } else {
-  repair_design
+  repair_design_signoff_fanout
 }
 
 # hold delay cells on setup-critical paths (the AXI write data into the

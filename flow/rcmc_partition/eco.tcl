@@ -7,14 +7,15 @@ source [file join [file dirname [info script]] antenna_margin.tcl]
 margin_diodes
 
 # Slew, capacitance and fanout first, on the placement's estimate of every
-# wire: on sign-off's parasitics the nets that the repair makes read no wire
-# at all, and a fanout split of the BIST write data (sixteen loads, ten of
-# them the detailed route stage's diodes, over 1.6 mm) got sg13g2_buf_1
-# drivers for 1.3 mm of wire, which sign-off read at -1.279 ns (development
-# run of release 1.1, runs/input_diodes.rst). The timing repair after it
-# reads sign-off's parasitics again.
+# wire, since on sign-off's parasitics the nets that the repair makes read no
+# wire at all, and with fanout counted as sign-off counts it (diodes left
+# out, flow/eco.tcl): a fanout split of the BIST write data (six gates and
+# ten of the detailed route stage's diodes, over 1.6 mm) got sg13g2_buf_1
+# drivers, which sign-off read at -1.279 ns and -1.551 ns (development runs
+# of release 1.1, runs/input_diodes.rst). The timing repair after it reads
+# sign-off's parasitics again.
 estimate_parasitics -placement
-repair_design
+repair_design_signoff_fanout
 if {[file exists $::slow_spef] && [file exists $::fast_spef]} {
   read_spef -corner slow $::slow_spef
   read_spef -corner fast $::fast_spef
