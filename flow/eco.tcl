@@ -71,8 +71,14 @@ source $::env(ECO_ROUTE_TCL)
 # (runs/input_diodes.rst). Where the diodes alone take a net over the limit,
 # they leave the net for the repair and join it again after; the repair then
 # reads about 1.1 fF less on such a net for each diode, and sign-off's
-# electrical check reads their load.
+# electrical check reads their load. With -placement, the repair reads the
+# placement's estimate of every wire, made once the diodes are off (made
+# before, the estimate stops the repair with EST-0104).
 proc repair_design_signoff_fanout {args} {
+  set estimate [expr {[lindex $args 0] eq "-placement"}]
+  if {$estimate} {
+    set args [lrange $args 1 end]
+  }
   set limit 8
   set off {}
   foreach net [[ord::get_db_block] getNets] {
@@ -99,6 +105,9 @@ proc repair_design_signoff_fanout {args} {
     }
   }
   utl::info FLW 968 "[llength $off] diodes leave their nets for repair_design, which would count them as fanout"
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   repair_design {*}$args
   foreach pair $off {
     lassign $pair iterm net

@@ -14,8 +14,7 @@ margin_diodes
 # drivers, which sign-off read at -1.279 ns and -1.551 ns (development runs
 # of release 1.1, runs/input_diodes.rst). The timing repair after it reads
 # sign-off's parasitics again.
-estimate_parasitics -placement
-repair_design_signoff_fanout
+repair_design_signoff_fanout -placement
 if {[file exists $::slow_spef] && [file exists $::fast_spef]} {
   read_spef -corner slow $::slow_spef
   read_spef -corner fast $::fast_spef
