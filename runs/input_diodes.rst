@@ -70,7 +70,9 @@ What the flow does now
 
   The first attempt gave the detailed route stage's ``repair_antennas`` a ``-ratio_margin 45`` and put a diode beside every gate within 45% in the ECO's antenna rounds. The stage's repair found 255 violations and placed 288 diodes, as it did again with the option taken out (release 1.0's placed 314), and left 154 gate pins between 110 and 200; the deck, run on that partition's GDS alone, still found 60 markers on 7 gates over 200 (worst 245.8), all inside the SRAMs (1.0: 13 gates, ten of them inside the SRAMs). The ECO's rounds then placed 155, 23 and 2 diodes, and the deck found no marker on the partition's GDS (9.6 minutes). But sign-off's slack check failed: -1.279 ns at the slow corner from ``bist_wdata`` to ``bist_din_bank1_hi_q``, through a ``sg13g2_buf_1`` driving 266 fF. The detailed route stage had put ten diodes on the BIST write data's net (sixteen loads over 1.6 mm), the ECO's ``repair_design`` split it for fanout, and, reading sign-off's parasitics, in which its new nets have no wire, it gave the split ``sg13g2_buf_1`` drivers for 1.3 mm of wire. The ECO's ``repair_design`` now reads the placement's estimate of every wire, and the timing repair after it sign-off's parasitics again; the margins come ahead of the repair, and only SRAM inputs take the wide one.
 
-  That second form (commit 92dc45d) does not mend it. On the same routed partition (its ``5_route.odb`` is byte for byte the first form's: the stage's ``-ratio_margin`` changed nothing) the ECO placed 68 diodes ahead of its repair (70 gate pins within their margins) and 23 in its first antenna round, and its second round found none; but ``repair_design`` again split the BIST write data with one ``sg13g2_buf_1``, now driving 1,545 um and six loads. Sign-off's slack and electrical checks on it (``signoff run signoff/rcmc_partition.toml -D variant=base_eco --only parasitics,slack,electrical``): setup -1.551 ns at the slow corner in func, capture and mbist (8 of 4,220 endpoints, all behind ``fanout9701``), -0.079 ns at the typical corner, hold +0.028 ns, and ``fanout9701/X`` at 324.8 fF against 300. Sign-off counts a diode as capacitance and not as fanout; the flow's ``repair_design`` counts it as fanout, so the stage's ten diodes on that net made a fanout violation that the ECO mends with a weak buffer that ``repair_timing -match_cell_footprint`` cannot size up. The strict deck on that partition's GDS alone again finds no marker over 200 (8.6 minutes). This is open: the partition's ECO needs a repair that does not count diodes as fanout, or may size such a buffer up, and the release run waits for it.
+  That second form (commit 92dc45d) does not mend it. On the same routed partition (its ``5_route.odb`` is byte for byte the first form's: the stage's ``-ratio_margin`` changed nothing) the ECO placed 68 diodes ahead of its repair (70 gate pins within their margins) and 23 in its first antenna round, and its second round found none; but ``repair_design`` again split the BIST write data with one ``sg13g2_buf_1``, now driving 1,545 um and six loads. Sign-off's slack and electrical checks on it (``signoff run signoff/rcmc_partition.toml -D variant=base_eco --only parasitics,slack,electrical``): setup -1.551 ns at the slow corner in func, capture and mbist (8 of 4,220 endpoints, all behind ``fanout9701``), -0.079 ns at the typical corner, hold +0.028 ns, and ``fanout9701/X`` at 324.8 fF against 300. Sign-off counts a diode as capacitance and not as fanout; the flow's ``repair_design`` counts it as fanout, so the stage's ten diodes on that net made a fanout violation that the ECO mends with a weak buffer that ``repair_timing -match_cell_footprint`` cannot size up. The strict deck on that partition's GDS alone again finds no marker over 200 (8.6 minutes). 
+
+  The third form (commits 1cc93c8 and a944105) makes the ECO's ``repair_design`` count fanout as sign-off does: on each net where diodes alone take the count over the kit's fanout limit of 8, they leave the net for the repair and join it again after (``repair_design_signoff_fanout`` in ``flow/eco.tcl``; the top's ECO rounds repair the same way). Made after the placement estimate, the disconnection stopped the repair with EST-0104, so the estimate is made once the diodes are off. On the same routed partition, ten diodes (those of the BIST write data) left their nets, and the repair changed nothing; the ECO placed 68 margin diodes ahead of its timing repair, which read +0.011 ns setup and +0.032 ns hold after it, then 26 and 2 diodes in its antenna rounds, and its third round found none. Sign-off's parasitics, slack and electrical checks on it pass: setup +0.018 ns, hold +0.020 ns, 37 of 37 electrical items. The strict deck on that partition's GDS alone finds no marker over 200 (8.2 minutes). The release run is made on this form.
 
 - **The kit's limit.** The strict deck's allowance of 220 is gone; it holds the gates to 200. No run measured the overstatement that the allowance rested on. The bad case now has its passing gate at a ratio of about 189, and still fails on its gate at 463.
 

@@ -18,7 +18,7 @@ Release 1.1 protects the partition's inputs against antenna damage, so that the 
 - flat timing in all four modes at both corners (`make check-flat-timing`; all eight runs pass on release 1.0's databases);
 - flow stages and the antenna stage on 11 threads, and `make signoff SIGNOFF_RECORD=1` to renew the record from the release run.
 
-Development runs on main's flow (`runs/input_diodes.rst`): the partition placed with no port register beyond 100 um at 49.7% utilization, routed globally without overflow (1,843,992 um, against 1,878,019 um in 1.0), and routed with no violation. The partition's ECO does not yet sign off: the detailed route stage's diodes on the BIST write data make a fanout violation for the flow's repair (sign-off counts diodes as capacitance, not fanout), the ECO splits that net with a `sg13g2_buf_1`, and sign-off reads -1.279 ns on it in the first form of the ECO and -1.551 ns in the second, which main holds; the first form's partition left the strict deck no marker on its GDS. The release run waits for a fix there.
+Development runs on main's flow (`runs/input_diodes.rst`): the partition placed with no port register beyond 100 um at 49.7% utilization, routed globally without overflow (1,843,992 um, against 1,878,019 um in 1.0), and routed with no violation. The detailed route stage's diodes on the BIST write data made a fanout violation for the flow's repair (sign-off counts diodes as capacitance, not fanout), and the ECO split that net with a `sg13g2_buf_1`, which sign-off read at -1.279 ns in the first form of the ECO and -1.551 ns in the second. The ECO's repair now leaves out diodes from the fanout count as sign-off does; in the development ECO, sign-off's parasitics, slack and electrical checks pass (setup +0.018 ns, hold +0.020 ns) and the strict deck finds no marker on the partition's GDS.
 
 ## Release 1.0
 
