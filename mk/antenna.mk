@@ -85,3 +85,16 @@ antenna-probe-cases:
 	    > $(PROBE_OUT)/cases/$${case%%:*}.log 2>&1 || exit 1; \
 	  tail -n 3 $(PROBE_OUT)/cases/$${case%%:*}.log; \
 	done
+
+# Figures of each round of both levels' releases, from their routed
+# databases: antenna diodes, routed signal wire and the nets that
+# check_antennas finds (scripts/round_figures.py); ROUND_FLOW names the flow
+# folder of the build to read. Setup and hold per round are in the rounds'
+# logs.
+ROUND_FLOW ?= $(WORK_HOME)
+ROUND_RESULTS = $(ROUND_FLOW)/results/ihp-sg13g2
+.PHONY: round-figures
+round-figures:
+	$(OPENROAD) -python -exit -no_init -threads 2 scripts/round_figures.py \
+	  $(foreach v,$(VARIANT) $(PARTITION_RELEASE_VARIANT),rcmc_partition/$(v)=$(ROUND_RESULTS)/rcmc_partition/$(v)/6_final.odb) \
+	  $(foreach v,$(VARIANT) $(VARIANT)_eco $(VARIANT)_eco2 $(TOP_RELEASE_VARIANT),beryl_rcmc/$(v)=$(ROUND_RESULTS)/beryl_rcmc/$(v)/6_final.odb)

@@ -107,6 +107,7 @@ The test command is `make ci`, which `.ci/run` calls on every landing: the model
 | `make signoff-partition`, `make signoff-top` | the whole sign-off run of one level's release (`SIGNOFF_VARIANT` names another variant) |
 | `make own-checks` | floorplan, SRAM-reset, scan shift, reset, flat timing (four modes at two corners), current density and the strict antenna deck on the sign-off runs' results |
 | `make antenna-probe`, `make antenna-probe-cases` | what the top's `check_antennas` sees on nets into the partitions, on the release and over three abstracts of a build's partition (`PROBE_FLOW`) |
+| `make round-figures` | antenna diodes, routed signal wire and `check_antennas`' violating nets of each round of both levels' releases, from their final databases (`ROUND_FLOW` names another build's flow folder); setup and hold per round are in the rounds' logs |
 | `make check-booth-sum` | the Booth digits and carry-save sums against exact arithmetic, in the design's three uses |
 | `make handoff` | GDS, LEF with antenna values, Liberty by corner written a corner a session, netlists, SPEF by corner and SDC by mode of both levels in `build/handoff/`, with the LEF-against-GDS check and the views' arcs against routed timing |
 | `make ir-em` | drop and current density per rail and layer at 1.25 times the workload and under memory BIST, in `build/handoff/ir_em/` (after `make signoff`, which writes the sign-off and BIST runs that it reads) |
