@@ -402,3 +402,13 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - not run
      - not read
      - Antenna protection at the partition's inputs
+   * - 1.1 development ``base_eco``, third ECO form (commit a944105)
+     - ``rcmc_partition``
+     - ECO round whose repair counts fanout as sign-off does; sign-off's parasitics, slack and electrical only (PASS)
+     - +0.018
+     - 0.00
+     - +0.020
+     - 
+     - not run
+     - not read
+     - Antenna protection at the partition's inputs
