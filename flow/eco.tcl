@@ -74,6 +74,11 @@ source $::env(ECO_ROUTE_TCL)
 # electrical check reads their load. With -placement, the repair reads the
 # placement's estimate of every wire, made once the diodes are off (made
 # before, the estimate stops the repair with EST-0104).
+# The nets whose diodes left and joined again are routed again: in the
+# release run of commit a944105 the top's second round changed no other net
+# and so routed nothing, and sign-off's extraction then read five such nets
+# as open (partial parasitics), where it had passed the round's input.
+set ::diode_fanout_nets {}
 proc repair_design_signoff_fanout {args} {
   set estimate [expr {[lindex $args 0] eq "-placement"}]
   if {$estimate} {
@@ -102,6 +107,7 @@ proc repair_design_signoff_fanout {args} {
         lappend off [list $iterm $net]
         $iterm disconnect
       }
+      lappend ::diode_fanout_nets [$net getName]
     }
   }
   utl::info FLW 968 "[llength $off] diodes leave their nets for repair_design, which would count them as fanout"
@@ -187,6 +193,11 @@ dict for {name pins} $pins_before {
     incr changed
   }
 }
+foreach name $::diode_fanout_nets {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} {
+    incr changed
+  }
+}
 set route_again [expr {$reroute_all || $changed > 0}]
 utl::info FLW 946 "$changed nets changed by the repair"
 foreach net [expr {$route_again ? [[ord::get_db_block] getNets] : {}}] {
@@ -194,7 +205,8 @@ foreach net [expr {$route_again ? [[ord::get_db_block] getNets] : {}}] {
   if {[$net isSpecial]} {
     continue
   }
-  if {!$reroute_all && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name] && ![on_edge_pin $net]} {
+  if {!$reroute_all && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name] && ![on_edge_pin $net]
+      && [lsearch -exact $::diode_fanout_nets $name] < 0} {
     continue
   }
   set wire [$net getWire]

@@ -1,5 +1,65 @@
-# no clock leaf is split here: the flow's tree passes the clock slew check
-# (run csa)
+# Leaves of the clock tree whose buffer stands far from its flops get a clock
+# buffer at their flops' centre. The tree builder left the leaf buffers of
+# u_capture_bank1's gated clock beside each other, five of them 399 to 652 um
+# from their flops, and sign-off read up to 194 ps of clock slew at the
+# typical corner on four of their flops, against 150 (release run of commit
+# a944105, runs/input_diodes.rst).
+# A leaf whose driver is over clock_leaf_reach um from its sinks' centre is
+# buffered. In release 1.0's tree the same leaves stood 299 to 351 um from
+# their flops, and sign-off read 98 ps at most.
+set ::clock_leaf_reach 300
+proc buffer_far_clock_leaves {cell reach} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && ![string match "sg13g2_antenna*" [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    set distance [ord::dbu_to_microns [expr {abs($centre_x - $x0) + abs($centre_y - $y0)}]]
+    if {$distance <= $reach} {
+      continue
+    }
+    set pins {}
+    foreach load $loads {
+      lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+    set name [$net getName]
+    insert_buffer -buffer_cell $cell -net $name -load_pins $pins \
+      -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]] \
+      -buffer_name clock_leaf_buffer_$count -net_name clock_leaf_net_$count
+    foreach leaf [$block getNets] {
+      if {[string match "clock_leaf_net_${count}*" [$leaf getName]]} {
+        $leaf setSigType CLOCK
+      }
+    }
+    utl::info FLW 969 [format "%s: driver %.0f um from its %d sinks' centre, buffered there" $name $distance [llength $loads]]
+    incr count
+  }
+  utl::info FLW 970 "$count clock leaves buffered at their sinks"
+}
+buffer_far_clock_leaves sg13g2_buf_16 $::clock_leaf_reach
 
 # diodes beside the gates within their antenna margin, ahead of the repair,
 # which then sees their load (flow/rcmc_partition/antenna_margin.tcl)
@@ -27,8 +87,12 @@ if {[file exists $::slow_spef] && [file exists $::fast_spef]} {
 # fanout) become buffers
 swap_critical_delay_cells
 
-# setup and hold at both corners
-repair_timing -setup -repair_tns 100 -match_cell_footprint
+# setup and hold at both corners. Setup keeps a margin of 0.05 ns, since the
+# nets that the round makes (the clock leaves above, fanout splits) have no
+# wire in sign-off's parasitics: with the clock leaves buffered and no margin,
+# the repair read +0.011 ns and sign-off -0.011 ns on an SRAM read into
+# u_capture_bank1 (development ECO of release 1.1, runs/input_diodes.rst)
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03 -match_cell_footprint
 slacks "after repair"
 
