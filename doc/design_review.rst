@@ -204,4 +204,4 @@ The plan was reviewed against the statement of work before design work began, by
      - serious
      - An antenna diode under each of the partition's 282 inputs, antenna values (gate, diffusion and partial metal areas) in the partition's abstract, a diode beside every SRAM input that ``check_antennas`` reads within 45% of its limit and every other gate within 10%, in the partition's ECO round, and beside the top's SRAM inputs within 45% in its antenna stage, and the strict deck held to the kit's 200 (``runs/input_diodes.rst``).
      - ``make check-top-antenna`` on the top's released GDS (and its bad case), ``make antenna-probe-cases``
-     - open: the release run of 1.1 has not been made, and the partition's ECO on the new flow fails sign-off's slack (-1.551 ns on the BIST write data, development run), while the strict deck finds no marker on its GDS alone; the probe on release 1.0's top shows ``check_antennas`` flagging none of the edge gates with 1.0's abstract, 4 of the 5 over 220 with their antenna values, and none once each input has a diode
+     - open: no release run of 1.1 has passed. The run at commit a944105 failed the partition's clock slew (194 ps against 150 at the typical corner) with setup +0.018 ns, and stopped in the top's antenna stage on five nets left open by an ECO round; main's partition ECO mends the slew and reads -0.011 ns setup on one SRAM read in development (``runs/release_1_1.rst``). The strict deck finds no marker on the partition's GDS alone; the probe on release 1.0's top shows ``check_antennas`` flagging none of the edge gates with 1.0's abstract, 4 of the 5 over 220 with their antenna values, and none once each input has a diode

@@ -251,7 +251,7 @@ Release 1.0 (commit 31d6375) gives SIGNOFF PASS at both levels in one ``make sig
      - State
    * - ``beryl_rcmc``
      - Antennas across the partitions' edges
-     - Sign-off's antenna check passes at both levels, but it reads each partition through its abstract. The kit's antenna deck made stricter (``make check-top-antenna``) finds 72 markers over a ratio of 220 on the top's GDS (run ``csa2_eco2_ant5``), worst 289.0: 16 gate polygons of 8 gates, all inside the partitions' outlines and five of them within 30 um of a partition's north edge, where its inputs are. Sign-off's check of the partition alone passes them, since there its input pins count as the nets' ends; the wire that reaches them comes from the top. The listed limit is 200, and a ratio up to 220 may stand. Release 1.1, in preparation and not yet released, puts a diode at each of the partition's inputs and writes the pins' antenna values into the partition's abstract, so that the top's ``check_antennas`` counts the gates behind them, and its strict deck allows no ratio over 200.
+     - Sign-off's antenna check passes at both levels, but it reads each partition through its abstract. The kit's antenna deck made stricter (``make check-top-antenna``) finds 72 markers over a ratio of 220 on the top's GDS (run ``csa2_eco2_ant5``), worst 289.0: 16 gate polygons of 8 gates, all inside the partitions' outlines and five of them within 30 um of a partition's north edge, where its inputs are. Sign-off's check of the partition alone passes them, since there its input pins count as the nets' ends; the wire that reaches them comes from the top. The listed limit is 200, and a ratio up to 220 may stand. Release 1.1, in preparation and not yet released (its first release run, at commit a944105, failed the partition's clock slew and stopped before the top's sign-off), puts a diode at each of the partition's inputs and writes the pins' antenna values into the partition's abstract, so that the top's ``check_antennas`` counts the gates behind them, and its strict deck allows no ratio over 200.
    * - ``beryl_rcmc``
      - Outline
      - 2.16:1 against about 2.5:1, because the lower strips that would meet it did not route globally.

@@ -72,7 +72,7 @@ What the flow does now
 
   That second form (commit 92dc45d) does not mend it. On the same routed partition (its ``5_route.odb`` is byte for byte the first form's: the stage's ``-ratio_margin`` changed nothing) the ECO placed 68 diodes ahead of its repair (70 gate pins within their margins) and 23 in its first antenna round, and its second round found none; but ``repair_design`` again split the BIST write data with one ``sg13g2_buf_1``, now driving 1,545 um and six loads. Sign-off's slack and electrical checks on it (``signoff run signoff/rcmc_partition.toml -D variant=base_eco --only parasitics,slack,electrical``): setup -1.551 ns at the slow corner in func, capture and mbist (8 of 4,220 endpoints, all behind ``fanout9701``), -0.079 ns at the typical corner, hold +0.028 ns, and ``fanout9701/X`` at 324.8 fF against 300. Sign-off counts a diode as capacitance and not as fanout; the flow's ``repair_design`` counts it as fanout, so the stage's ten diodes on that net made a fanout violation that the ECO mends with a weak buffer that ``repair_timing -match_cell_footprint`` cannot size up. The strict deck on that partition's GDS alone again finds no marker over 200 (8.6 minutes). 
 
-  The third form (commits 1cc93c8 and a944105) makes the ECO's ``repair_design`` count fanout as sign-off does: on each net where diodes alone take the count over the kit's fanout limit of 8, they leave the net for the repair and join it again after (``repair_design_signoff_fanout`` in ``flow/eco.tcl``; the top's ECO rounds repair the same way). Made after the placement estimate, the disconnection stopped the repair with EST-0104, so the estimate is made once the diodes are off. On the same routed partition, ten diodes (those of the BIST write data) left their nets, and the repair changed nothing; the ECO placed 68 margin diodes ahead of its timing repair, which read +0.011 ns setup and +0.032 ns hold after it, then 26 and 2 diodes in its antenna rounds, and its third round found none. Sign-off's parasitics, slack and electrical checks on it pass: setup +0.018 ns, hold +0.020 ns, 37 of 37 electrical items. The strict deck on that partition's GDS alone finds no marker over 200 (8.2 minutes). The release run is made on this form.
+  The third form (commits 1cc93c8 and a944105) makes the ECO's ``repair_design`` count fanout as sign-off does: on each net where diodes alone take the count over the kit's fanout limit of 8, they leave the net for the repair and join it again after (``repair_design_signoff_fanout`` in ``flow/eco.tcl``; the top's ECO rounds repair the same way). Made after the placement estimate, the disconnection stopped the repair with EST-0104, so the estimate is made once the diodes are off. On the same routed partition, ten diodes (those of the BIST write data) left their nets, and the repair changed nothing; the ECO placed 68 margin diodes ahead of its timing repair, which read +0.011 ns setup and +0.032 ns hold after it, then 26 and 2 diodes in its antenna rounds, and its third round found none. Sign-off's parasitics, slack and electrical checks on it pass: setup +0.018 ns, hold +0.020 ns, 37 of 37 electrical items. The strict deck on that partition's GDS alone finds no marker over 200 (8.2 minutes). The first release run was made on this form, at commit a944105; ``runs/release_1_1.rst`` records what it found (the partition's clock slew failed) and what was changed after it.
 
 - **The kit's limit.** The strict deck's allowance of 220 is gone; it holds the gates to 200. No run measured the overstatement that the allowance rested on. The bad case now has its passing gate at a ratio of about 189, and still fails on its gate at 463.
 

@@ -87,11 +87,14 @@ if {[file exists $::slow_spef] && [file exists $::fast_spef]} {
 # fanout) become buffers
 swap_critical_delay_cells
 
-# setup and hold at both corners. Setup keeps a margin of 0.05 ns, since the
-# nets that the round makes (the clock leaves above, fanout splits) have no
-# wire in sign-off's parasitics: with the clock leaves buffered and no margin,
-# the repair read +0.011 ns and sign-off -0.011 ns on an SRAM read into
-# u_capture_bank1 (development ECO of release 1.1, runs/input_diodes.rst)
+# setup and hold at both corners. Setup keeps a margin of 0.05 ns, for the
+# nets that the round makes or routes again, whose wires sign-off's parasitics
+# of the round's input do not have; buffer removal is left out, since with
+# the margin it stopped the repair with GRT-0703. In the development ECO of
+# release 1.1 with the clock leaves buffered, sign-off still read -0.011 ns
+# on an SRAM read into u_capture_bank1 (q[16]), with and without the margin:
+# the route after the repair gave one of its nets 28 fF more wire
+# (runs/release_1_1.rst).
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03 -match_cell_footprint
 slacks "after repair"

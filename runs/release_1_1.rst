@@ -1,0 +1,92 @@
+Release 1.1 runs
+================
+
+Release 1.1 is made when one ``make signoff`` from a clean checkout of its commit, with an empty ``build/``, runs end to end and both levels give SIGNOFF PASS, with ``make handoff`` and ``make ir-em`` on that run's databases. That has not happened yet: no commit is release 1.1. This record gives each attempt and what it found.
+
+Release run of commit a944105
+-----------------------------
+
+Commit a944105 was cloned into a new folder beside the project's limits, with ``build/`` a link to an empty folder, and ``make signoff SIGNOFF_RECORD=1`` ran in it on a machine with 15 cores and 48 GiB, flow stages on 11 threads. Nothing was reused from the development build. It stopped in the top's antenna stage and failed at the partition's sign-off. Timeline (file times of the stage results; the session's clock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Took
+   * - start
+     - 02:03
+     -
+   * - partition flow ``base`` to GDS
+     - 02:53 (routed; report and GDS after)
+     - 50 min
+   * - partition ECO round, release ``base_eco``, views
+     - 03:37
+     - 44 min
+   * - top flow ``base`` to GDS on the partition's views (partition sign-off beside it, 04:05)
+     - 04:30
+     - 53 min
+   * - top ECO round 1 (``base_eco``)
+     - 05:02
+     - 32 min
+   * - top ECO round 2 (``base_eco2``), no net changed, so nothing routed
+     - 05:08
+     - 6 min
+   * - antenna stage: its sign-off parasitics on ``base_eco2`` failed, so the stage stopped; the top's sign-off was not run
+     - 05:11
+     - 3 min
+
+The partition's routed database ``5_route.odb`` and its ECO's ``6_final.odb`` are byte for byte those of the development build, so the flow repeats at 11 threads.
+
+Partition
+~~~~~~~~~
+
+``signoff run signoff/rcmc_partition.toml -D variant=base_eco -j 4 --record`` (``build/logs/signoff_partition.log``) failed on one check::
+
+    PASS  parasitics   3 of 3 items passed, 617 s
+    PASS  electrical   37 of 37 items passed, 617 s
+    PASS  slack        84 of 84 items passed, 618 s
+    PASS  lvs          12 of 12 items passed, 832 s
+    FAIL  clocks       16 of 20 items passed, 1029 s
+            fail slew/func/typ_1p20V_25C: 193.97 ps (at most 150), u_capture_bank1.q[34]$_DFF_P_/CLK; 4 of 1850 pins over
+            (the same in shift, capture and mbist)
+    PASS  gatesim      22 of 22 items passed, 1549 s
+    PASS  drc          3 of 3 items passed, 1626 s
+    PASS  mutants      2 of 2 items passed, 1706 s
+    SIGNOFF FAIL rcmc_partition (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.018 ns, hold +0.020 ns, 17,380 timed endpoints, 337,540 um2 of cells, 1,460,949 um of wire, 36.02 mW with the workload, throughput 1.9864 samples a cycle, group latency 28 cycles; the BIST power run gave 31.57 mW. The run wrote its figures to its own checkout's ``runs/signoff.csv``; since the level did not pass, main's record is not renewed from it.
+
+The cause of the clock slew: the tree builder left the leaf buffers of ``u_capture_bank1``'s gated clock beside each other at about (634, 850) um, five of them 399 to 652 um from the centre of their four flops each (read from the database: the flops stand at x 800 to 835 um, y 378 to 436 um). The leaf with the failing pins has 219 fF of wire behind an ``sg13g2_buf_16``. In release 1.0's tree the same leaves stood 299 to 351 um from their flops, and sign-off read 98 ps at most. The partition's ECO now buffers every clock leaf whose driver stands over 300 um from its flops' centre (``flow/rcmc_partition/eco.tcl``).
+
+The project's own checks of the same run on the partition: the floorplan check fails on utilization alone (49.7% against 56% +-2) and finds no port register beyond 100 um (worst ``tbl_rdata[34]``, 98 um); the SRAM-reset check, the partition's scan shift (8 of 8 chains) and the reset check pass.
+
+Top
+~~~
+
+The top's global route on the partition's views had 73 overflows (release 1.0: 64), which detailed routing cleared: 37 antenna nets after its repair (1.0: 38). The first ECO round split 2 nets over their capacitance or slew limit, took 25 diodes off their nets for its fanout repair, changed 65 nets and routed 2,475 again. The second changed no net, so it routed nothing; but its fanout repair had taken 25 diodes off five nets and joined them again, and sign-off's parasitics then read those five nets open::
+
+    FAIL  parasitics   0 of 3 items passed, 178 s
+            fail slow_1p08V_125C: 5 of 23286 loaded nets have no or partial parasitics (unrouted or open?):
+            part_bist_men\[0\], part_bist_men\[1\], part_bist_men\[2\], net14426, net14431
+
+The ECO rounds now route again every net whose diodes left for the fanout repair (``flow/eco.tcl``).
+
+After the run: fixes on main and development runs
+-------------------------------------------------
+
+Three changes came out of the run (commits e684eb5 and after):
+
+- The partition's ECO buffers each clock leaf whose driver stands over 300 um from its flops' centre with an ``sg13g2_buf_16`` there (``buffer_far_clock_leaves``, ``flow/rcmc_partition/eco.tcl``); on the run's routed partition it buffered five leaves of ``u_capture_bank1``'s gated clock, 399 to 652 um.
+- Its setup repair keeps a 0.05 ns margin and leaves buffer removal out (with the margin, buffer removal stopped the repair with GRT-0703).
+- ECO rounds at both levels route again every net whose diodes left for the fanout repair.
+
+**Partition, development ECO on the run's routed partition** (the same ``6_final.odb`` as the run's ``base``; the ECO run before the third change, which routes the BIST write data's net again as well; 6 threads):
+
+- the repair resized 3 cells for the margin, and the flow read +0.058 ns setup and +0.032 ns hold after it; 99 nets changed and 1,352 were routed again; the antenna rounds placed 19, 2 and 0 diodes;
+- ``signoff run signoff/rcmc_partition.toml -D variant=base_eco --only parasitics,slack,electrical,clocks``: clocks 20 of 20 (the slew is mended), parasitics and electrical pass, but slack fails at -0.011 ns at the slow corner in func, capture and mbist, on one endpoint: ``u_bank1.u_macro/A_DOUT[16]`` to ``u_capture_bank1.q[16]``. That path's flop is on a leaf that was not buffered; the net driven by ``wire8978`` (an ``sg13g2_buf_4``) reads 182.3 fF against 153.8 fF in the run's partition (+0.042 ns of slack there), so the route after the repair lengthened it. The same ECO without the margin gave the same -0.011 ns. Hold +0.036 ns;
+- the strict deck on that partition's GDS alone finds no marker over 200 (6.7 minutes).
+
+So main's partition flow is not yet shown to sign off: the last path needs a repair that sees the ECO's own routes, such as a second ECO round on sign-off's parasitics of the first, as the top has. It stands in ``signoff/pending`` (``rcmc_partition:slack``).
+
+**Top, second ECO round again** (in the run's folder, on its ``base_eco`` and the partition's views of commit a944105, with the third change; 8 threads): the round changed 5 nets (the five whose diodes left and joined again) and routed 2,413 again, and sign-off's parasitics then passed (3 of 3). The antenna stage then started on it.

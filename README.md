@@ -8,7 +8,7 @@ The top as released: four partitions in a row along the south edge with 20.16 um
 
 ## Release 1.1, in preparation
 
-Release 1.1 protects the partition's inputs against antenna damage, so that the merged top GDS carries no gate over the kit's antenna limit, and holds the checks to that limit (`runs/input_diodes.rst`, review row DR-32). Its release run has not been made: no commit is release 1.1 yet, and the verdicts, figures and open items of release 1.0 below stand until it is. What main holds for it:
+Release 1.1 protects the partition's inputs against antenna damage, so that the merged top GDS carries no gate over the kit's antenna limit, and holds the checks to that limit (`runs/input_diodes.rst`, review row DR-32). No release run of it has passed: no commit is release 1.1 yet, and the verdicts, figures and open items of release 1.0 below stand until it is. What main holds for it:
 
 - an antenna diode under each of the partition's 282 inputs, at most 0.24 um along the edge from its pin (`flow/rcmc_partition/port_diodes.tcl`);
 - the partition's abstract with each pin's antenna gate, diffusion and partial metal areas, written by the flow and by `make handoff` (`scripts/pin_antenna.py`, `scripts/antenna_lef.py`); on release 1.0's top, `check_antennas` sees no partition pin as a gate over 1.0's abstract, flags 4 of the 5 edge gates that the strict deck puts over 220 once the pins carry their true values, and passes them all once each input has a diode (`make antenna-probe-cases`);
@@ -18,7 +18,15 @@ Release 1.1 protects the partition's inputs against antenna damage, so that the 
 - flat timing in all four modes at both corners (`make check-flat-timing`; all eight runs pass on release 1.0's databases);
 - flow stages and the antenna stage on 11 threads, and `make signoff SIGNOFF_RECORD=1` to renew the record from the release run.
 
-Development runs on main's flow (`runs/input_diodes.rst`): the partition placed with no port register beyond 100 um at 49.7% utilization, routed globally without overflow (1,843,992 um, against 1,878,019 um in 1.0), and routed with no violation. The detailed route stage's diodes on the BIST write data made a fanout violation for the flow's repair (sign-off counts diodes as capacitance, not fanout), and the ECO split that net with a `sg13g2_buf_1`, which sign-off read at -1.279 ns in the first form of the ECO and -1.551 ns in the second. The ECO's repair now leaves out diodes from the fanout count as sign-off does; in the development ECO, sign-off's parasitics, slack and electrical checks pass (setup +0.018 ns, hold +0.020 ns) and the strict deck finds no marker on the partition's GDS.
+Its first release run, `make signoff` from a clean checkout of commit a944105 (`runs/release_1_1.rst`), did not make the release:
+
+- The partition's sign-off failed on clock slew alone: 28 checks passed, and `clocks` read 194 ps against 150 at the typical corner on four flops of `u_capture_bank1`, whose leaf buffers the tree builder left up to 652 um away. Its setup was +0.018 ns and hold +0.020 ns. The floorplan check found no port register beyond 100 um (worst 98 um, `fill_done` within), and failed on utilization alone (49.7%).
+- The top's second ECO round left five nets open for sign-off's extraction, so the antenna stage stopped and the top's sign-off did not run.
+
+Main now buffers far clock leaves in the partition's ECO, and its ECO rounds route again the nets whose diodes leave for the fanout repair. In development runs on that run's databases, the partition's clock slew passes but its setup reads -0.011 ns on one SRAM read (`signoff/pending`), and the top's second round passes sign-off's parasitics. The release run waits for the partition's last path. The development runs' other figures:
+
+- The partition placed with no port register beyond 100 um at 49.7% utilization. It routed globally without overflow (1,843,992 um, against 1,878,019 um in 1.0) and routed with no violation.
+- The strict deck finds no marker on the partition's GDS.
 
 ## Release 1.0
 
