@@ -90,3 +90,69 @@ Three changes came out of the run (commits e684eb5 and after):
 So main's partition flow is not yet shown to sign off: the last path needs a repair that sees the ECO's own routes, such as a second ECO round on sign-off's parasitics of the first, as the top has. It stands in ``signoff/pending`` (``rcmc_partition:slack``).
 
 **Top, second ECO round again** (in the run's folder, on its ``base_eco`` and the partition's views of commit a944105, with the third change; 8 threads): the round changed 5 nets (the five whose diodes left and joined again) and routed 2,413 again, and sign-off's parasitics then passed (3 of 3). The antenna stage then started on it.
+
+Figures per round, release 1.0 against this run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Diodes, routed signal wire and the nets that ``check_antennas`` finds are read from each round's final database by ``scripts/round_figures.py`` (``make round-figures``; the wire is the database's routed length, which runs about 0.5% above sign-off's figure). Setup and hold are the flow's own figures at the start of each round and after its repair, from its log, on sign-off's parasitics of the round's input (slow-corner setup, fast-corner hold). Release 1.0 is its release run at commit 31d6375; 1.1 is the run of commit a944105, with the top's second round made again with the fix above. With 1.1's abstract, the top's ``check_antennas`` counts the gates behind each partition pin and each input's diode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Diodes (1.0 / 1.1)
+     - Wire, um (1.0 / 1.1)
+     - Antenna nets (1.0 / 1.1)
+     - Setup at the start / after repair, ns (1.0 / 1.1)
+     - Hold at the start / after repair, ns (1.0 / 1.1)
+   * - partition flow ``base``
+     - 335 / 589
+     - 1,496,888 / 1,470,660
+     - 0 / 0
+     -
+     -
+   * - partition ECO ``base_eco``
+     - 352 / 685
+     - 1,496,957 / 1,471,245
+     - 0 / 0
+     - -0.238, +0.058 / -0.030, +0.011
+     - -0.005, +0.033 / -0.034, +0.032
+   * - top flow ``base``
+     - 5,442 / 5,381
+     - 2,897,192 / 2,859,904
+     - 38 / 37
+     -
+     -
+   * - top ECO round 1 ``base_eco``
+     - 5,447 / 5,383
+     - 2,886,970 / 2,857,719
+     - 39 / 35
+     - +0.158, +0.158 / +0.102, +0.102
+     - -0.005, +0.030 / -0.018, +0.036
+   * - top ECO round 2 ``base_eco2``
+     - 5,447 / 5,383
+     - 2,887,920 / 2,857,701
+     - 39 / 36
+     - +0.148, +0.148 / +0.054, +0.054
+     - -0.026, +0.030 / +0.030, +0.030
+   * - top antenna stage ``base_eco2_ant``
+     - 5,487 / see below
+     - 2,883,346 / see below
+     - 0 / see below
+     -
+     -
+
+The partition's 1.1 diodes include its 282 input diodes and the ECO's margin diodes. The top's antenna stage on 1.1 counted 36 violating nets and 5 SRAM input pins within 45% of the limit, 38 violating pins before its repair (1.0: 39 nets).
+
+Strict deck on the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/strict_antenna.py`` (limit 200) on the top's GDS of the second round, before its antenna stage, with the partitions of commit a944105 inside (25.8 minutes)::
+
+    strict antenna run              klayout exited with 0 after 25.8 min                              PASS
+      Ant.b_Metal2             6 over       0 within 200  worst 212.6 at beryl_rcmc (1957.5,1400.94;...)
+      Ant.b_Metal3            94 over       0 within 200  worst 1307.2 at beryl_rcmc (407.18,1316.03;...)
+      Ant.b_Metal4            96 over       0 within 200  worst 1326.8 at beryl_rcmc (407.18,1316.03;...)
+    strict antenna markers          484 over, 0 within                                                FAIL
+
+Placed against the partitions' outlines in the top's DEF (``u_part0`` to ``u_part3``, each 862.08 x 1,251.18 um from y 7.56 um), all 96 gate polygons of those markers lie in the top's strip, none inside a partition's outline and none in the partition's or an SRAM's cell. On release 1.0's final GDS the deck found 12 gates over 200 at the partitions' north edges and 10 inside the partition's SRAMs. The markers here are top nets of the kind the antenna stage repairs; the deck was not run on the GDS after it in this session.
