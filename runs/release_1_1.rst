@@ -155,4 +155,4 @@ Strict deck on the top
       Ant.b_Metal4            96 over       0 within 200  worst 1326.8 at beryl_rcmc (407.18,1316.03;...)
     strict antenna markers          484 over, 0 within                                                FAIL
 
-Placed against the partitions' outlines in the top's DEF (``u_part0`` to ``u_part3``, each 862.08 x 1,251.18 um from y 7.56 um), all 96 gate polygons of those markers lie in the top's strip, none inside a partition's outline and none in the partition's or an SRAM's cell. On release 1.0's final GDS the deck found 12 gates over 200 at the partitions' north edges and 10 inside the partition's SRAMs. The markers here are top nets of the kind the antenna stage repairs; the deck was not run on the GDS after it in this session.
+Placed against the partitions' outlines in the top's DEF (``u_part0`` to ``u_part3``, each 862.08 x 1,251.18 um from y 7.56 um), all 96 gate polygons of those markers lie in the top's strip, none inside a partition's outline and none in the partition's or an SRAM's cell. On release 1.0's final GDS the deck found 25 gates over 200 inside the partitions: 12 at their north edges, 10 inside the partition's SRAMs and 3 of its hold delay cells (``runs/input_diodes.rst``). The markers here are top nets of the kind the antenna stage repairs; the deck was not run on the GDS after it in this session.

@@ -26,7 +26,7 @@ Its first release run, `make signoff` from a clean checkout of commit a944105 (`
 Main now buffers far clock leaves in the partition's ECO, and its ECO rounds route again the nets whose diodes leave for the fanout repair. In development runs on that run's databases, the partition's clock slew passes but its setup reads -0.011 ns on one SRAM read (`signoff/pending`), and the top's second round passes sign-off's parasitics. The release run waits for the partition's last path. The development runs' other figures:
 
 - The partition placed with no port register beyond 100 um at 49.7% utilization. It routed globally without overflow (1,843,992 um, against 1,878,019 um in 1.0) and routed with no violation.
-- The strict deck finds no marker on the partition's GDS. On the top's GDS of that run's second ECO round, before the antenna stage, it finds 484 markers over 200 (worst 1,326.8), all on 96 gate polygons in the top's strip, none inside a partition's outline (release 1.0's final GDS had 22 gates over 200 inside the partitions).
+- The strict deck finds no marker on the partition's GDS. On the top's GDS of that run's second ECO round, before the antenna stage, it finds 484 markers over 200 (worst 1,326.8), all on 96 gate polygons in the top's strip, none inside a partition's outline (release 1.0's final GDS had 25 gates over 200 inside the partitions).
 - Figures per round against release 1.0 are in `runs/release_1_1.rst`.
 
 ## Release 1.0
