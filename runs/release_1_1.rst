@@ -89,7 +89,7 @@ Three changes came out of the run (commits e684eb5 and after):
 
 So main's partition flow is not yet shown to sign off: the last path needs a repair that sees the ECO's own routes, such as a second ECO round on sign-off's parasitics of the first, as the top has. It stands in ``signoff/pending`` (``rcmc_partition:slack``).
 
-**Top, second ECO round again** (in the run's folder, on its ``base_eco`` and the partition's views of commit a944105, with the third change; 8 threads): the round changed 5 nets (the five whose diodes left and joined again) and routed 2,413 again, and sign-off's parasitics then passed (3 of 3). The antenna stage then started on it.
+**Top, second ECO round again** (in the run's folder, on its ``base_eco`` and the partition's views of commit a944105, with the third change; 8 threads): the round changed 5 nets (the five whose diodes left and joined again) and routed 2,413 again, and sign-off's parasitics then passed (3 of 3). The antenna stage then ran on it (below).
 
 Figures per round, release 1.0 against this run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,13 +136,13 @@ Diodes, routed signal wire and the nets that ``check_antennas`` finds are read f
      - +0.148, +0.148 / +0.054, +0.054
      - -0.026, +0.030 / +0.030, +0.030
    * - top antenna stage ``base_eco2_ant``
-     - 5,487 / see below
-     - 2,883,346 / see below
-     - 0 / see below
+     - 5,487 / 5,424
+     - 2,883,346 / 2,853,570
+     - 0 / 0
      -
      -
 
-The partition's 1.1 diodes include its 282 input diodes and the ECO's margin diodes. The top's antenna stage on 1.1 counted 36 violating nets and 5 SRAM input pins within 45% of the limit, 38 violating pins before its repair (1.0: 39 nets).
+The partition's 1.1 diodes include its 282 input diodes and the ECO's margin diodes. The top's antenna stage on 1.1 (8 threads; 1.0's ran on 5) counted 36 violating nets and 5 SRAM input pins within 45% of the limit, 38 violating pins before its repair (1.0: 39 nets), and placed 38, 1 and 2 diodes in three rounds, with 0 pins left after 62.4 minutes (1.0: 40 diodes in two rounds, 42.0 minutes). The flow's extraction after it read setup +0.626 ns (slow) and hold +0.024 ns (fast). Its database was read by ``scripts/round_figures.py`` before the stage's report and GDS step ended; neither the top's sign-off nor the strict deck was run on it in this session.
 
 Strict deck on the top
 ~~~~~~~~~~~~~~~~~~~~~~

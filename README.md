@@ -23,7 +23,7 @@ Its first release run, `make signoff` from a clean checkout of commit a944105 (`
 - The partition's sign-off failed on clock slew alone: 28 checks passed, and `clocks` read 194 ps against 150 at the typical corner on four flops of `u_capture_bank1`, whose leaf buffers the tree builder left up to 652 um away. Its setup was +0.018 ns and hold +0.020 ns. The floorplan check found no port register beyond 100 um (worst 98 um, `fill_done` within), and failed on utilization alone (49.7%).
 - The top's second ECO round left five nets open for sign-off's extraction, so the antenna stage stopped and the top's sign-off did not run.
 
-Main now buffers far clock leaves in the partition's ECO, and its ECO rounds route again the nets whose diodes leave for the fanout repair. In development runs on that run's databases, the partition's clock slew passes but its setup reads -0.011 ns on one SRAM read (`signoff/pending`), and the top's second round passes sign-off's parasitics. The release run waits for the partition's last path. The development runs' other figures:
+Main now buffers far clock leaves in the partition's ECO, and its ECO rounds route again the nets whose diodes leave for the fanout repair. In development runs on that run's databases, the partition's clock slew passes but its setup reads -0.011 ns on one SRAM read (`signoff/pending`), and the top's second round passes sign-off's parasitics, after which the antenna stage left no violating pin (41 diodes); the top's sign-off was not run on it. The release run waits for the partition's last path. The development runs' other figures:
 
 - The partition placed with no port register beyond 100 um at 49.7% utilization. It routed globally without overflow (1,843,992 um, against 1,878,019 um in 1.0) and routed with no violation.
 - The strict deck finds no marker on the partition's GDS. On the top's GDS of that run's second ECO round, before the antenna stage, it finds 484 markers over 200 (worst 1,326.8), all on 96 gate polygons in the top's strip, none inside a partition's outline (release 1.0's final GDS had 25 gates over 200 inside the partitions).
