@@ -412,3 +412,23 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - not run
      - not read
      - Antenna protection at the partition's inputs
+   * - release run of commit a944105 (``base_eco``)
+     - ``rcmc_partition``
+     - ``make signoff`` from a clean checkout; sign-off FAIL on clock slew alone (194 ps against 150)
+     - +0.018
+     - 0.00
+     - +0.020
+     - 
+     - 0 (sign-off drc passes)
+     - 337,540
+     - Release 1.1 runs
+   * - 1.1 development ``base_eco`` with clock leaves buffered (on the run's partition)
+     - ``rcmc_partition``
+     - ECO round; sign-off's parasitics, slack, electrical and clocks only (slack FAIL, clocks PASS)
+     - -0.011
+     - -0.011
+     - +0.036
+     - 
+     - not run
+     - not read
+     - Release 1.1 runs
