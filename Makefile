@@ -182,15 +182,19 @@ TOP_ECO2_VARIANT = $(VARIANT)_eco2
 TOP_ECO2 = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(TOP_ECO2_VARIANT)
 TOP_RELEASE_VARIANT = $(VARIANT)_eco2_ant
 TOP_RELEASE = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(TOP_RELEASE_VARIANT)
-PARTITION_RELEASE_VARIANT = $(VARIANT)_eco
+PARTITION_ECO1_VARIANT = $(VARIANT)_eco
+PARTITION_RELEASE_VARIANT = $(VARIANT)_eco2
 PARTITION_RELEASE = $(WORK_HOME)/results/ihp-sg13g2/rcmc_partition/$(PARTITION_RELEASE_VARIANT)
 
-# The partition's release: one ECO round on its routed database that routes
+# The partition's release: two ECO rounds on its routed database, each routing
 # again only the nets it touches, so that the abstract keeps its extent (run
-# csa_eco). Its views are written beside the flow variant's results, where the
-# top reads them.
+# csa_eco). The second round reads sign-off's parasitics of the first, whose
+# reroute can add wire to a path it repaired (release 1.1's first release run:
+# -0.011 ns on one SRAM read after the first round's route). Its views are
+# written beside the flow variant's results, where the top reads them.
 $(PARTITION_RELEASE)/6_final.odb: $(PARTITION_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory eco-round-partition ECO_FROM=$(VARIANT) ECO_TO=$(PARTITION_RELEASE_VARIANT) ECO_REROUTE=
+	$(MAKE) --no-print-directory eco-round-partition ECO_FROM=$(VARIANT) ECO_TO=$(PARTITION_ECO1_VARIANT) ECO_REROUTE=
+	$(MAKE) --no-print-directory eco-round-partition ECO_FROM=$(PARTITION_ECO1_VARIANT) ECO_TO=$(PARTITION_RELEASE_VARIANT) ECO_REROUTE=
 
 $(TOP_ECO2)/6_final.odb: $(TOP_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory eco-round-top ECO_FROM=$(VARIANT) ECO_TO=$(VARIANT)_eco ECO_REROUTE=

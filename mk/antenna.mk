@@ -96,5 +96,5 @@ ROUND_RESULTS = $(ROUND_FLOW)/results/ihp-sg13g2
 .PHONY: round-figures
 round-figures:
 	$(OPENROAD) -python -exit -no_init -threads 2 scripts/round_figures.py \
-	  $(foreach v,$(VARIANT) $(PARTITION_RELEASE_VARIANT),rcmc_partition/$(v)=$(ROUND_RESULTS)/rcmc_partition/$(v)/6_final.odb) \
+	  $(foreach v,$(VARIANT) $(PARTITION_ECO1_VARIANT) $(PARTITION_RELEASE_VARIANT),rcmc_partition/$(v)=$(ROUND_RESULTS)/rcmc_partition/$(v)/6_final.odb) \
 	  $(foreach v,$(VARIANT) $(VARIANT)_eco $(VARIANT)_eco2 $(TOP_RELEASE_VARIANT),beryl_rcmc/$(v)=$(ROUND_RESULTS)/beryl_rcmc/$(v)/6_final.odb)

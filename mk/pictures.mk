@@ -3,7 +3,7 @@
 # input diodes highlighted.
 # The databases are read where they stand and are no prerequisite, since
 # their rules would start the flow. The top's release is variant VARIANT_eco2_ant
-# and the partition's VARIANT_eco.
+# and the partition's VARIANT_eco2.
 PICTURES = runs/images
 PICTURES_WORK = build/pictures
 PICTURE_COLORS = 24
