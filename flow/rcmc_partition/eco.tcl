@@ -8,9 +8,21 @@
 # buffered. In release 1.0's tree the same leaves stood 299 to 351 um from
 # their flops, and sign-off read 98 ps at most.
 set ::clock_leaf_reach 300
+# A second ECO round finds the nets from the old leaf drivers to the buffers
+# that the first round placed, one sink each and as far as before; buffering
+# them again would put a second buffer beside the first (seen in the
+# development ECO of release 1.1's second round: five such buffers, 421 to
+# 674 um). A net whose only sinks are buffers of this procedure is left as it
+# is, and a round's buffers are numbered after the ones already placed.
 proc buffer_far_clock_leaves {cell reach} {
   set block [ord::get_db_block]
   set count 0
+  foreach inst [$block getInsts] {
+    if {[string match "clock_leaf_buffer_*" [$inst getName]]} {
+      incr count
+    }
+  }
+  set first $count
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
       continue
@@ -25,6 +37,16 @@ proc buffer_far_clock_leaves {cell reach} {
       }
     }
     if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set placed_here 1
+    foreach load $loads {
+      if {![string match "clock_leaf_buffer_*" [[$load getInst] getName]]} {
+        set placed_here 0
+      }
+    }
+    if {$placed_here} {
+      utl::info FLW 971 "[$net getName]: drives only clock leaf buffers of an earlier round, left as it is"
       continue
     }
     lassign [$driver getAvgXY] found x0 y0
@@ -57,7 +79,7 @@ proc buffer_far_clock_leaves {cell reach} {
     utl::info FLW 969 [format "%s: driver %.0f um from its %d sinks' centre, buffered there" $name $distance [llength $loads]]
     incr count
   }
-  utl::info FLW 970 "$count clock leaves buffered at their sinks"
+  utl::info FLW 970 "[expr {$count - $first}] clock leaves buffered at their sinks"
 }
 buffer_far_clock_leaves sg13g2_buf_16 $::clock_leaf_reach
 
