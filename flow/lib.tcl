@@ -265,3 +265,14 @@ proc balance_port_registers {clock limit} {
   utl::info FLW 934 [format "%s: %d of %d late port registers moved to a leaf near the mean of %.3f ns" \
     $name $swapped [llength $late] [expr {$mean * 1e9}]]
 }
+
+# the first index from start on whose name prefix_index no instance of the
+# block has: an ECO round runs on the database of the round before it, whose
+# instances keep their names, and a name in use makes no new instance
+proc free_index {prefix start} {
+  set block [ord::get_db_block]
+  while {[$block findInst ${prefix}$start] ne "NULL"} {
+    incr start
+  }
+  return $start
+}

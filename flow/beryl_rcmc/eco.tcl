@@ -36,9 +36,10 @@ proc buffer_partition_outputs {max_slew cell} {
         [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $step}] $y] \
         [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $step}] $y]]
       lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+      set index [free_index partition_out_buf_ $count]
       insert_buffer -buffer_cell $cell -net [$net getName] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name partition_out_buf_$count -net_name partition_out_net_$count
+        -buffer_name partition_out_buf_$index -net_name partition_out_net_$index
       incr count
     }
   }
@@ -113,10 +114,11 @@ proc split_overloaded_nets {cell} {
         lappend beyond [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
       }
     }
+    set index [free_index split_buffer_ $count]
     insert_buffer -buffer_cell $cell -net $name -load_pins $beyond \
       -location [list [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $mid_y]] \
-      -buffer_name split_buffer_$count -net_name split_net_$count
-    set guard [odb::dbInst_create $block $diode split_diode_$count]
+      -buffer_name split_buffer_$index -net_name split_net_$index
+    set guard [odb::dbInst_create $block $diode split_diode_[free_index split_diode_ $index]]
     [$guard findITerm A] connect $net
     $guard setLocation $mid_x $mid_y
     $guard setPlacementStatus PLACED

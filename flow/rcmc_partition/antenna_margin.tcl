@@ -106,7 +106,16 @@ proc ::place_margin_diodes {report} {
       continue
     }
     lassign $place x y
+    # a later ECO round finds the diodes of the rounds before it in the
+    # database, and a name in use would make no diode (release 1.1's release
+    # run of commit 5b03ad8 stopped there in the partition's second round)
+    while {[$block findInst margin_diode_$::margin_diode_count] ne "NULL"} {
+      incr ::margin_diode_count
+    }
     set diode [odb::dbInst_create $block $master margin_diode_$::margin_diode_count]
+    if {$diode eq "NULL"} {
+      utl::error FLW 972 "no diode made as margin_diode_$::margin_diode_count on $net_name"
+    }
     incr ::margin_diode_count
     [$diode findITerm A] connect $net
     set row_y [expr {[[$inst getMaster] isBlock] ? $y : [lindex [$inst getLocation] 1]}]
