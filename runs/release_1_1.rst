@@ -156,3 +156,34 @@ Strict deck on the top
     strict antenna markers          484 over, 0 within                                                FAIL
 
 Placed against the partitions' outlines in the top's DEF (``u_part0`` to ``u_part3``, each 862.08 x 1,251.18 um from y 7.56 um), all 96 gate polygons of those markers lie in the top's strip, none inside a partition's outline and none in the partition's or an SRAM's cell. On release 1.0's final GDS the deck found 25 gates over 200 inside the partitions: 12 at their north edges, 10 inside the partition's SRAMs and 3 of its hold delay cells (``runs/input_diodes.rst``). The markers here are top nets of the kind the antenna stage repairs; the deck was not run on the GDS after it in this session.
+
+Second ECO round of the partition
+---------------------------------
+
+The partition's release became two ECO rounds (commit c12ea0b): the first on the routed flow variant into ``base_eco``, and a second on sign-off's parasitics of the first into ``base_eco2``, the release, to repair what the first round's reroute moved.
+
+**Development ECO of both rounds** (development build on the same routed partition, 11 threads):
+
+- round 1 on ``base``: slow setup -0.030 ns and fast hold -0.034 ns at its start; it buffered the five far clock leaves (399 to 652 um), placed 68 margin diodes, took 10 diodes off their nets for the fanout repair, changed 100 nets and routed 1,353 again; its antenna rounds placed 22 diodes, then 0;
+- round 2 on ``base_eco``: setup +0.032 ns and hold +0.028 ns at its start, +0.115 ns and +0.039 ns after its repair; 19 nets changed and 1,333 routed again. Its clock leaf step buffered five nets again (421 to 674 um, one sink each): the nets from the old leaf drivers to the buffers of round 1, so that it put a second buffer beside each first one. The round's sign-off was not reached: the machine was replaced while it routed, and the release run of commit c12ea0b, then in the partition's detailed route, ended with it.
+
+A second round now leaves a net whose only sinks are clock leaf buffers of an earlier round as it is (``FLW-0971``), and numbers its buffers after those already placed (commit 5b03ad8).
+
+Release run of commit 5b03ad8
+-----------------------------
+
+``make signoff SIGNOFF_RECORD=1`` from a clean checkout of commit 5b03ad8, flow stages on 11 threads, stopped in the partition's second ECO round, 49 minutes after its start (log excerpt)::
+
+    [INFO FLW-0941] before, slow: setup WNS 0.032 TNS 0.000, hold WNS 0.135
+    [INFO FLW-0941] before, fast: setup WNS 1.275 TNS 0.000, hold WNS 0.028
+    [INFO FLW-0971] clknet_4_9__leaf_u_capture_bank1.gated_clk: drives only clock leaf buffers of an earlier round, left as it is
+    ...
+    [INFO FLW-0970] 0 clock leaves buffered at their sinks
+    [INFO FLW-0941] after repair, slow: setup WNS 0.094 TNS 0.000, hold WNS 0.135
+    [INFO FLW-0941] after repair, fast: setup WNS 1.297 TNS 0.000, hold WNS 0.039
+    [INFO FLW-0946] 11 nets changed by the repair
+    [INFO FLW-0942] 1325 nets routed again
+    [INFO ANT-0002] Found 5 net violations.
+    Error: eco.tcl, 253 invalid command name "NULL"
+
+Its first round repeated the development build's (100 nets changed, 1,353 routed again, antenna rounds of 22 and 0 diodes). In the second, the reroute of 1,325 nets left five nets over the antenna limit (ratios 200.2 to 287.4, all at SRAM inputs) and three more SRAM inputs within the 45% margin. Its antenna round then made its first diode under the name ``margin_diode_0``, which a diode of the first round already had, so no instance was made and the round stopped. The ECO rounds now name each new instance past those that the rounds before them left (``free_index``, ``flow/lib.tcl``; commit 1264415): the partition's margin diodes, and the top's split buffers, their diodes and its partition output buffers, which had the same fault but had not met it, since no second top round had split a net. A first round names its instances as before, so its database does not change.

@@ -109,7 +109,7 @@ The test command is `make ci`, which `.ci/run` calls on every landing: the model
 | Target | What it builds |
 | --- | --- |
 | `make partition top` | both levels through placement, the top on the partition's views |
-| `make flow-all` | both levels from RTL to GDS and views: the partition's flow variant, its one ECO round (`VARIANT_eco`, the partition's release, whose views the top reads), the top, its two ECO rounds and its antenna stage (`VARIANT_eco2_ant`, the top's release) |
+| `make flow-all` | both levels from RTL to GDS and views: the partition's flow variant, its two ECO rounds (`VARIANT_eco`, then `VARIANT_eco2`, the partition's release, whose views the top reads), the top, its two ECO rounds and its antenna stage (`VARIANT_eco2_ant`, the top's release) |
 | `make eco-round-partition`, `make eco-round-top` | one ECO round with sign-off's parasitics, from variant `ECO_FROM` to `ECO_TO`; when its repair changes a net it routes again the nets it touches and those on ports and macro pins (`ECO_REROUTE=all` routes every net again), and when it changes none it keeps the routing; the top's detailed router stops after 16 passes |
 | `make top-release` | the top's two ECO rounds on its routed variant, into variant `VARIANT_eco2`, then the antenna stage (`make antenna-repair-top`, on the flow's 11 threads) into `VARIANT_eco2_ant`, the top's release |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` at each level on its release (the partition's beside the top's flow, with the BIST power runs for the current-density check), and the project's own checks; every step runs, and the target fails at the end if any step failed; `SIGNOFF_RECORD=1` renews the record (`runs/signoff.csv`) from both runs |
