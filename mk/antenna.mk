@@ -28,6 +28,9 @@ ANTENNA_KEEP_GUIDES ?= 1
 # macro inputs within this margin (%) of the limit are repaired too, since the
 # kit's deck counts the SRAMs' own wiring that check_antennas doesn't
 ANTENNA_MACRO_MARGIN ?= 45
+# other gates within this margin (%) of the limit are repaired too when it is
+# set; empty, as in release 1.1's release run, only violating cell inputs are
+ANTENNA_CELL_MARGIN ?=
 ANTENNA_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(ANTENNA_TO)
 
 .PHONY: antenna-repair-top
@@ -38,7 +41,7 @@ antenna-repair-top:
 	FLOW_SETTINGS=$(TOP_RESULTS)/settings.tcl \
 	  ANTENNA_DESIGN=$(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(ANTENNA_FROM)/6_final.odb \
 	  ANTENNA_PARASITICS=$(ECO_SIGNOFF)/$(ANTENNA_FROM)/beryl_rcmc/parasitics ANTENNA_RESULTS=$(ANTENNA_RESULTS) \
-	  ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_GUARD_LENGTH=$(ANTENNA_GUARD_LENGTH) ANTENNA_KEEP_GUIDES=$(ANTENNA_KEEP_GUIDES) ANTENNA_MACRO_MARGIN=$(ANTENNA_MACRO_MARGIN) \
+	  ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_GUARD_LENGTH=$(ANTENNA_GUARD_LENGTH) ANTENNA_KEEP_GUIDES=$(ANTENNA_KEEP_GUIDES) ANTENNA_MACRO_MARGIN=$(ANTENNA_MACRO_MARGIN) ANTENNA_CELL_MARGIN=$(ANTENNA_CELL_MARGIN) \
 	  $(OPENROAD) -exit -no_init -threads $(ANTENNA_THREADS) flow/beryl_rcmc/antenna_repair.tcl
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ANTENNA_RESULTS)/
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ANTENNA_TO) NUM_CORES=$(NUM_CORES) \

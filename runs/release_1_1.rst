@@ -187,3 +187,66 @@ Release run of commit 5b03ad8
     Error: eco.tcl, 253 invalid command name "NULL"
 
 Its first round repeated the development build's (100 nets changed, 1,353 routed again, antenna rounds of 22 and 0 diodes). In the second, the reroute of 1,325 nets left five nets over the antenna limit (ratios 200.2 to 287.4, all at SRAM inputs) and three more SRAM inputs within the 45% margin. Its antenna round then made its first diode under the name ``margin_diode_0``, which a diode of the first round already had, so no instance was made and the round stopped. The ECO rounds now name each new instance past those that the rounds before them left (``free_index``, ``flow/lib.tcl``; commit 1264415): the partition's margin diodes, and the top's split buffers, their diodes and its partition output buffers, which had the same fault but had not met it, since no second top round had split a net. A first round names its instances as before, so its database does not change.
+
+Release run of commit 1264415
+-----------------------------
+
+Commit 1264415 was cloned into a new folder, with ``build/`` a link to an empty folder under ``/var/cache``, and ``make signoff SIGNOFF_RECORD=1`` ran in it on a machine with 15 cores and 48 GiB, flow stages on 11 threads. Nothing was reused from another build. Timeline (file times of the stage results; the session's clock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Took
+   * - start
+     - 14:14
+     -
+   * - partition flow ``base`` to GDS
+     - 14:35
+     - 21 min
+   * - partition ECO round 1 (``base_eco``)
+     - 14:50
+     - 15 min
+   * - partition ECO round 2 (``base_eco2``, the release), views
+     - 15:03
+     - 13 min
+   * - top flow ``base`` to GDS on the partition's views (partition sign-off beside it)
+     - 15:31
+     - 28 min
+   * - top ECO round 1 (``base_eco``)
+     - 15:41
+     - 10 min
+   * - top ECO round 2 (``base_eco2``)
+     - 15:53
+     - 12 min
+TOP_TIMELINE_ROWS
+
+Both partition rounds repeat the development build's (first round: 100 nets changed, 1,353 routed again, antenna rounds of 22 and 0 diodes), and the second round's final database is byte for byte that of the same round run on 4 threads in the folder of commit 5b03ad8's run. The second round: setup +0.032 ns and hold +0.028 ns at its start (sign-off's parasitics of the first), +0.094 ns and +0.039 ns after its repair; its clock leaf step left the five nets to the first round's buffers as they are (``FLW-0971``); 11 nets changed and 1,325 were routed again; its antenna rounds placed 8 diodes (five nets over the limit after the reroute, at SRAM inputs, and three SRAM inputs within the margin), then 0.
+
+Partition
+~~~~~~~~~
+
+``signoff run signoff/rcmc_partition.toml -D variant=base_eco2 -j 4 --record``, in the run, passed every check but one::
+
+    FAIL  slack        84 of 85 items passed, 576 s
+            fail pending/*: nothing fails under the pending row rcmc_partition:slack: remove the row
+    SIGNOFF FAIL rcmc_partition (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+The pending list of commit 1264415 still held the row for the -0.011 ns of the development ECO, and the release's setup passed, so sign-off failed the stale row. Commit 39b3b00 removes the row and changes no input of the flow (the pending list and records only). The run's folder was moved to that commit with its ``build/`` kept, and ``make signoff-partition SIGNOFF_RUN_JOBS=4 SIGNOFF_RECORD=1`` ran again on the same database, beside the top's flow and before the top's sign-off::
+
+    PASS  slack        84 of 84 items passed, 334 s
+    PASS  clocks       20 of 20 items passed
+    PASS  electrical   37 of 37 items passed
+    SIGNOFF PASS rcmc_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+So the partition's SIGNOFF PASS comes from a second sign-off run on the release run's database, at the commit after the run's own; no ``make signoff`` of commit 39b3b00 or later has run end to end from an empty ``build/``.
+
+Its figures: setup +0.048 ns (capture at the slow corner; func +0.119 ns), hold +0.044 ns (fast corner), 17,380 timed endpoints, 337,849 um2 of cells, 1,468,475 um of wire, 36.05 mW with the workload, IR drop 0.208% (2.50 mV), clock slew 106.6 ps, port skew 0.074 ns, throughput 1.9864 samples a cycle, group latency 28 cycles; the BIST power run gave 31.59 mW. Against the first release run (commit a944105): setup +0.018 to +0.048 ns, hold +0.020 to +0.044 ns, clock slew 194 to 106.6 ps (the far leaves buffered), cells 337,540 to 337,849 um2 (the five clock leaf buffers and the round's diodes and resizing), wire 1,460,949 to 1,468,475 um (the two rounds' reroutes).
+
+The strict deck (limit 200) on the release's partition GDS alone, ``base_eco2/6_final.gds``::
+
+    strict antenna run              klayout exited with 0 after 4.1 min    PASS
+    strict antenna markers          0 over, 0 within                       PASS
+
+Pictures: ``runs/images/rcmc_partition_base_eco2_placement.png``, ``_routed.png`` and ``_north_edge.png`` (the western 200 um of the pin span, the input diodes highlighted in the two rows under the pins).

@@ -61,7 +61,11 @@ proc violating_pins {report} {
   }
   close $file
   if {[info exists ::env(ANTENNA_MACRO_MARGIN)] && $::env(ANTENNA_MACRO_MARGIN) ne ""} {
-    lappend pins {*}[macro_pins_over_margin [file rootname $report]_macros.rpt $::env(ANTENNA_MACRO_MARGIN)]
+    set cell_margin ""
+    if {[info exists ::env(ANTENNA_CELL_MARGIN)]} {
+      set cell_margin $::env(ANTENNA_CELL_MARGIN)
+    }
+    lappend pins {*}[macro_pins_over_margin [file rootname $report]_macros.rpt $::env(ANTENNA_MACRO_MARGIN) $cell_margin]
   }
   return [lsort -unique $pins]
 }
@@ -71,11 +75,16 @@ proc violating_pins {report} {
 # parameter SRAM had a gate at 218 in the deck (a Metal2 term of 21 on top of
 # the Metal3 term of 195) on the clock net that check_antennas read at 196.
 # With ANTENNA_MACRO_MARGIN (in %), each macro input whose cumulative ratio
-# stands within that margin of its limit counts as violating too.
-proc macro_pins_over_margin {report margin} {
+# stands within that margin of its limit counts as violating too, and with
+# ANTENNA_CELL_MARGIN each other gate within that margin: on release 1.1's
+# release run the kit's deck read one gate of the top's strip at 201.8,
+# where check_antennas read it under 200, and the partition's ECO already
+# protects its own cells within 10%.
+proc macro_pins_over_margin {report margin {cell_margin ""}} {
   check_antennas -verbose -report_file $report
   set pins {}
   set macro 0
+  set pin_margin ""
   set ratio ""
   set file [open $report]
   while {[gets $file line] >= 0} {
@@ -85,16 +94,17 @@ proc macro_pins_over_margin {report margin} {
     if {[regexp {^\s+Pin:\s+(\S+)/(\S+) \((\S+)\)} $line -> inst pin master]} {
       set found [[ord::get_db] findMaster $master]
       set macro [expr {$found ne "NULL" && [$found isBlock]}]
+      set pin_margin [expr {$macro ? $margin : $cell_margin}]
       continue
     }
-    if {!$macro} {
+    if {$pin_margin eq ""} {
       continue
     }
     if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
       continue
     }
     if {$ratio ne "" && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
-      if {$required > 0 && $ratio > $required * (1.0 - $margin / 100.0)} {
+      if {$required > 0 && $ratio > $required * (1.0 - $pin_margin / 100.0)} {
         lappend pins [list $net $inst $pin]
       }
       set ratio ""
@@ -102,7 +112,7 @@ proc macro_pins_over_margin {report margin} {
   }
   close $file
   set pins [lsort -unique $pins]
-  utl::info FLW 959 "[llength $pins] macro input pins within $margin% of their antenna limit"
+  utl::info FLW 959 "[llength $pins] input pins within their margin of the antenna limit ($margin% at macros, [expr {$cell_margin eq "" ? "none" : "$cell_margin%"}] at cells)"
   return $pins
 }
 
