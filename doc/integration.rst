@@ -241,7 +241,7 @@ Each level's Liberty view was compared, port by port, with that level's own rout
 Known limitations
 -----------------
 
-Release 1.0 (commit 31d6375) gives SIGNOFF PASS at both levels in one ``make signoff`` from a clean checkout (run record "Release 1.0 from a clean checkout"): the partition's release ``base_eco`` and the top's ``base_eco2_ant``, whose sign-off figures equal those of the development runs ``csa_eco`` and ``csa2_eco2_ant`` named in these notes. The block still misses the targets below, which the project's own checks measure; each stands in the pending list of the sign-off configuration or in the project's own checks. Top-level timing figures rest on the partitions' abstract views and are estimates, and the project's flat timing of both levels passes at both corners.
+Release 1.1 gives SIGNOFF PASS at both levels on the databases of one ``make signoff`` from a clean checkout of commit 1264415 (run record "Release 1.1 runs", section "Release run of commit 1264415"): the partition's release ``base_eco2``, signed off in a second sign-off run at commit 39b3b00 after the run's own failed only on a stale pending row, and the top's ``base_eco2_ant``. The hand-off views and the IR and EM reports come from that run's databases. Release 1.0 (commit 31d6375) gave SIGNOFF PASS at both levels in one ``make signoff`` from a clean checkout (run record "Release 1.0 from a clean checkout"). The block still misses the targets below, which the project's own checks measure; each stands in the pending list of the sign-off configuration or in the project's own checks. Top-level timing figures rest on the partitions' abstract views and are estimates, and the project's flat timing of both levels passes at both corners in all four modes.
 
 .. list-table::
    :header-rows: 1
@@ -250,14 +250,14 @@ Release 1.0 (commit 31d6375) gives SIGNOFF PASS at both levels in one ``make sig
      - Item
      - State
    * - ``beryl_rcmc``
-     - Antennas across the partitions' edges
-     - Sign-off's antenna check passes at both levels, but it reads each partition through its abstract. The kit's antenna deck made stricter (``make check-top-antenna``) finds 72 markers over a ratio of 220 on the top's GDS (run ``csa2_eco2_ant5``), worst 289.0: 16 gate polygons of 8 gates, all inside the partitions' outlines and five of them within 30 um of a partition's north edge, where its inputs are. Sign-off's check of the partition alone passes them, since there its input pins count as the nets' ends; the wire that reaches them comes from the top. The listed limit is 200, and a ratio up to 220 may stand. Release 1.1, in preparation and not yet released (its first release run, at commit a944105, failed the partition's clock slew and stopped before the top's sign-off), puts a diode at each of the partition's inputs and writes the pins' antenna values into the partition's abstract, so that the top's ``check_antennas`` counts the gates behind them, and its strict deck allows no ratio over 200.
+     - Antennas, kit's deck made stricter
+     - Sign-off's antenna check passes at both levels. The kit's antenna deck made stricter and held to the limit of 200 (``make check-top-antenna``) finds 10 markers over 200, worst 201.8, all on one gate: the input of the hold delay cell ``hold15533`` on the top input ``smp_data[68]``, in the top's strip, which ``check_antennas`` reads under 200. No marker lies at a gate inside a partition: each partition input has a diode beside its pin and the abstract carries the pins' antenna areas, so the top's ``check_antennas`` counts the gates behind them (release 1.0: 72 markers over 220 at 8 gates inside the partitions). An integrator who routes more wire onto ``smp_data[68]`` inside the block's outline should put a diode at that gate.
    * - ``beryl_rcmc``
      - Outline
      - 2.16:1 against about 2.5:1, because the lower strips that would meet it did not route globally.
    * - ``rcmc_partition``
      - Utilization
-     - 49.4% against 56%, because the carry-save arithmetic took 12% of the cell area out of the outline fixed at freeze; one port register (``fill_done``) stands 103 um from its pin against 100.
+     - 49.7% against 56% (release 1.1), because the carry-save arithmetic took 12% of the cell area out of the outline fixed at freeze. Every port register lies within 100 um of its pin (worst 98 um).
 
 The block also has these lasting limitations:
 

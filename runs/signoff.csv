@@ -14,19 +14,19 @@ beryl_rcmc,bench_step_1_50_lost_cycles,14
 beryl_rcmc,bench_step_1_50_period_cycles,2062
 beryl_rcmc,bench_step_2_00_lost_cycles,14
 beryl_rcmc,bench_step_2_00_period_cycles,2062
-beryl_rcmc,cell_area_um2,528883
+beryl_rcmc,cell_area_um2,529600
 beryl_rcmc,core_area_um2,5.67668e+06
 beryl_rcmc,die_area_um2,5.76265e+06
-beryl_rcmc,excepted_endpoints,3048
+beryl_rcmc,excepted_endpoints,2940
 beryl_rcmc,exceptions,15
-beryl_rcmc,hold_slack_ns,0.027521
+beryl_rcmc,hold_slack_ns,0.03064
 beryl_rcmc,max_delays_ns,8.695
 beryl_rcmc,period_ns,8.695
-beryl_rcmc,power_mw,183.656
-beryl_rcmc,setup_slack_ns,0.093784
+beryl_rcmc,power_mw,183.464
+beryl_rcmc,setup_slack_ns,0.098654
 beryl_rcmc,synth_cells,12224
-beryl_rcmc,timed_endpoints,45436
-beryl_rcmc,wire_length_um,2.87469e+06
+beryl_rcmc,timed_endpoints,45382
+beryl_rcmc,wire_length_um,2.8585e+06
 rcmc_partition,bench_bist_end_ns,504527
 rcmc_partition,bench_bist_start_ns,366894
 rcmc_partition,bench_cycles,34987
@@ -42,15 +42,15 @@ rcmc_partition,bench_step_1_50_lost_cycles,14
 rcmc_partition,bench_step_1_50_period_cycles,2062
 rcmc_partition,bench_step_2_00_lost_cycles,14
 rcmc_partition,bench_step_2_00_period_cycles,2062
-rcmc_partition,cell_area_um2,335376
+rcmc_partition,cell_area_um2,337849
 rcmc_partition,core_area_um2,1.06016e+06
 rcmc_partition,die_area_um2,1.07862e+06
 rcmc_partition,excepted_endpoints,0
 rcmc_partition,exceptions,6
-rcmc_partition,hold_slack_ns,0.026651
+rcmc_partition,hold_slack_ns,0.043981
 rcmc_partition,period_ns,8.695
-rcmc_partition,power_mw,36.0515
-rcmc_partition,setup_slack_ns,0.059
+rcmc_partition,power_mw,36.045
+rcmc_partition,setup_slack_ns,0.0476
 rcmc_partition,synth_cells,17849
 rcmc_partition,timed_endpoints,17380
-rcmc_partition,wire_length_um,1.4868e+06
+rcmc_partition,wire_length_um,1.46848e+06

@@ -4,30 +4,59 @@ Beryl-RCMC is the range cell migration correction and azimuth compression engine
 
 ![Top, placed](runs/images/beryl_rcmc_csa2_eco2_ant_placement.png)
 
-The top as released: four partitions in a row along the south edge with 20.16 um channels, and the strip along the north edge with the two parameter SRAMs at its west end (run `csa2_eco2_ant`, whose figures the release run repeats; routed: `runs/images/beryl_rcmc_csa2_eco2_ant_routed.png`). The partition's pictures are `runs/images/rcmc_partition_csa_eco_placement.png` and `_routed.png`.
+Release 1.1's top, placed and routed, is `runs/images/beryl_rcmc_base_eco2_ant_placement.png` and `_routed.png`, and its partition's `runs/images/rcmc_partition_base_eco2_placement.png`, `_routed.png` and `_north_edge.png`. The top as released in 1.0: four partitions in a row along the south edge with 20.16 um channels, and the strip along the north edge with the two parameter SRAMs at its west end (run `csa2_eco2_ant`, whose figures the release run repeats; routed: `runs/images/beryl_rcmc_csa2_eco2_ant_routed.png`). The partition's pictures are `runs/images/rcmc_partition_csa_eco_placement.png` and `_routed.png`.
 
-## Release 1.1, in preparation
+## Release 1.1
 
-Release 1.1 protects the partition's inputs against antenna damage, so that the merged top GDS carries no gate over the kit's antenna limit, and holds the checks to that limit (`runs/input_diodes.rst`, review row DR-32). No release run of it has passed: no commit is release 1.1 yet, and the verdicts, figures and open items of release 1.0 below stand until it is. What main holds for it:
+Release 1.1 protects the partition's inputs against antenna damage and holds the checks to the kit's antenna limit of 200 (`runs/input_diodes.rst`, review row DR-32). Its release run is one `make signoff SIGNOFF_RECORD=1` from a clean checkout of commit 1264415 with an empty `build/`, flow stages on 11 threads, which ran end to end in 2 hours 24 minutes, then `make handoff` and `make ir-em` on its databases (`runs/release_1_1.rst`, "Release run of commit 1264415"):
 
-- an antenna diode under each of the partition's 282 inputs, at most 0.24 um along the edge from its pin (`flow/rcmc_partition/port_diodes.tcl`);
-- the partition's abstract with each pin's antenna gate, diffusion and partial metal areas, written by the flow and by `make handoff` (`scripts/pin_antenna.py`, `scripts/antenna_lef.py`); on release 1.0's top, `check_antennas` sees no partition pin as a gate over 1.0's abstract, flags 4 of the 5 edge gates that the strict deck puts over 220 once the pins carry their true values, and passes them all once each input has a diode (`make antenna-probe-cases`);
-- antenna protection with a margin under the limit: in the partition's ECO round a diode beside every SRAM input that `check_antennas` reads within 45% of the limit and every other gate within 10%, and in the top's antenna stage beside its SRAM inputs within 45%;
+| Level | Release variant | Sign-off verdict |
+| --- | --- | --- |
+| `rcmc_partition` | `base_eco2` (flow `base`, two ECO rounds) | **SIGNOFF PASS** (29 passed) in a second sign-off run on the release run's database at commit 39b3b00; the run's own sign-off at commit 1264415 failed only on the stale pending row for the partition's setup ("nothing fails under the pending row rcmc_partition:slack: remove the row"), which 39b3b00 removes and which is no input of the flow |
+| `beryl_rcmc` | `base_eco2_ant` (flow `base`, two ECO rounds, antenna stage) | **SIGNOFF PASS** (30 passed) |
+
+The run's folder was moved to commit 39b3b00 after the partition's views were made, so the top's later steps and sign-off ran from it. Main's later commits add an option of the top's antenna stage that is off by default (`ANTENNA_CELL_MARGIN`) and the records; no `make signoff` of commit 39b3b00 or later has run from an empty `build/`.
+
+The bars of release 1.1:
+
+| Bar | Result | Run |
+| --- | --- | --- |
+| SIGNOFF PASS at both levels | both pass (above) | release run |
+| Strict antenna deck on the top's GDS: no marker over 200 | **missed**: 10 markers over 200, worst **201.8**, all on one gate, the input of the hold delay cell `hold15533` on the top input `smp_data[68]`, in the top's strip; `check_antennas` read it under 200, so the antenna stage left it (release 1.0: 72 markers over 220, worst 289.0) | `make check-top-antenna`, release run |
+| Strict deck: no marker at a gate inside a partition | met: none (release 1.0: 25 gates over 200 inside the partitions) | same |
+| Flat timing in four modes at both corners | 8 of 8 runs pass | `make check-flat-timing`, release run |
+| Floorplan check's partition misses down to utilization | met: utilization 49.7% alone; no port register beyond 100 um (worst `tbl_rdata[34]`, 98 um; `fill_done` within) | `make check-floorplan`, release run |
+| `make handoff` and `make ir-em` on the release run's databases | both pass: LEF against GDS at both levels, the views' arcs beside routed timing with none missing | release run's folder |
+
+Targets against results, release run (release 1.0's figures in brackets where they moved):
+
+| Target | Specification | Measured |
+| --- | --- | --- |
+| Sustained throughput | at least 1.9 samples per cycle | 1.9864 (both levels' sign-off bench) |
+| Group latency | at most 40 cycles | 28 cycles |
+| Setup after routing, slow corner | no negative slack in any mode | partition **+0.048 ns** (+0.059), top **+0.099 ns** (+0.094) |
+| Hold after routing | no negative slack in any mode | partition **+0.044 ns** (+0.027), top **+0.031 ns** (+0.028) |
+| Clocks | sign-off's clock slew and port skew | both pass; clock slew 106.6 ps (98) and 82.4 ps (89), port skew 0.074 ns (0.081) and 0.234 ns (0.378) |
+| Static IR drop at the workload's power | 1.0% top, 0.6% partition | partition 0.208% (0.186%), top 0.569% (0.556%) |
+| IR drop and current density at 1.25 times the workload | drop within 2% per rail, density under 70% of the limit | drop summed over both levels 1.03% on VDD and 0.93% on VSS (0.92% and 0.93%); density at most 0.470 of `DCCURRENTDENSITY` (0.549); `make ir-em` on the release run's databases |
+| Cells | about 85,000 placed | 105,988 placed, 78,500 without buffers and ties (105,912 and 78,500); 114,040 final, with 8,159 antenna diodes besides (6,895) |
+| Wire | | partition 1,468,475 um (1,460,949 in 1.1's first release run), top 2,858,502 um |
+| Partition outline, utilization | about 1.6:1 at 56% | 862.08 x 1,251.18 um, 1.451:1; utilization **49.7%** (49.4%, missed) |
+| Top outline | about 2.5:1 | 3,528.96 x 1,632.96 um, **2.16:1** (missed) |
+| DRC, LVS, antennas, routing | clean | both levels pass in sign-off |
+| Scan shift, reset | every chain shifts, no output unknown | 8 of 8 and 40 of 40 chains; reset and SRAM-reset checks pass |
+
+What changed since release 1.0:
+
+- an antenna diode under each of the partition's 282 inputs, at most 0.24 um along the edge from its pin (`flow/rcmc_partition/port_diodes.tcl`), and each pin's antenna gate, diffusion and partial metal areas in the partition's abstract (`scripts/pin_antenna.py`, `scripts/antenna_lef.py`); on release 1.0's top, `check_antennas` sees no partition pin as a gate over 1.0's abstract, flags 4 of the 5 edge gates that the strict deck puts over 220 once the pins carry their true values, and passes them all once each input has a diode (`make antenna-probe-cases`);
+- antenna protection with a margin under the limit: in the partition's ECO rounds a diode beside every SRAM input that `check_antennas` reads within 45% of the limit and every other gate within 10%, and in the top's antenna stage beside its SRAM inputs within 45%;
+- the partition's release is two ECO rounds (`VARIANT_eco2`): the first buffers clock leaves whose driver stands over 300 um from their flops, and the second repairs on sign-off's parasitics of the first what its reroute moved; ECO rounds route again every net whose diodes left for the fanout repair, and name their new instances past those of the rounds before;
 - the strict antenna deck held to the kit's limit of 200 instead of 220;
-- the port registers locked through legalization in 21 rows under the diodes, so that every one lies within 100 um of its pin (98 um at most on the development placement, where `fill_done` was at 103 um in 1.0);
-- flat timing in all four modes at both corners (`make check-flat-timing`; all eight runs pass on release 1.0's databases);
+- the port registers locked through legalization in 21 rows under the diodes, so that every one lies within 100 um of its pin;
+- flat timing in all four modes at both corners;
 - flow stages and the antenna stage on 11 threads, and `make signoff SIGNOFF_RECORD=1` to renew the record from the release run.
 
-Its first release run, `make signoff` from a clean checkout of commit a944105 (`runs/release_1_1.rst`), did not make the release:
-
-- The partition's sign-off failed on clock slew alone: 28 checks passed, and `clocks` read 194 ps against 150 at the typical corner on four flops of `u_capture_bank1`, whose leaf buffers the tree builder left up to 652 um away. Its setup was +0.018 ns and hold +0.020 ns. The floorplan check found no port register beyond 100 um (worst 98 um, `fill_done` within), and failed on utilization alone (49.7%).
-- The top's second ECO round left five nets open for sign-off's extraction, so the antenna stage stopped and the top's sign-off did not run.
-
-Main now buffers far clock leaves in the partition's ECO, and its ECO rounds route again the nets whose diodes leave for the fanout repair. In development runs on that run's databases, the partition's clock slew passes but its setup reads -0.011 ns on one SRAM read (`signoff/pending`), and the top's second round passes sign-off's parasitics, after which the antenna stage left no violating pin (41 diodes); the top's sign-off was not run on it. The release run waits for the partition's last path. The development runs' other figures:
-
-- The partition placed with no port register beyond 100 um at 49.7% utilization. It routed globally without overflow (1,843,992 um, against 1,878,019 um in 1.0) and routed with no violation.
-- The strict deck finds no marker on the partition's GDS. On the top's GDS of that run's second ECO round, before the antenna stage, it finds 484 markers over 200 (worst 1,326.8), all on 96 gate polygons in the top's strip, none inside a partition's outline (release 1.0's final GDS had 25 gates over 200 inside the partitions).
-- Figures per round against release 1.0 are in `runs/release_1_1.rst`.
+Open after release 1.1 (`signoff/pending`, `doc/integration.rst`, Known limitations): the strict deck's one gate at 201.8 (above; a development antenna stage with a 10% margin at cell inputs, `ANTENNA_CELL_MARGIN=10`, is in `runs/release_1_1.rst`), the top's aspect ratio, the partition's utilization, and the items of release 1.0 below that name neither antennas nor `fill_done`. `make signoff` of the release run ended with "signoff: failed: signoff-partition check-top-antenna own-checks".
 
 ## Release 1.0
 
@@ -42,7 +71,7 @@ Release 1.0 is commit 31d6375. One `make signoff` from a clean checkout of that 
 
 The project's own checks in the same run: scan shift (8 of 8 and 40 of 40 chains), reset (11 of 11 outputs known), SRAM reset, flat timing at both corners and current density pass; the floorplan check fails on the partition's utilization (49.4%) and one port register (`fill_done`, 103 um), and, run alone on the same database since the check stops at the partition's misses, on the top's aspect ratio (2.161); the strict antenna deck fails (72 markers over 220, worst 289.0).
 
-Release 1.0 stays buildable from its commit. The commits after f51f83d change the flow and the project's checks for release 1.1, which is in preparation (below), so a build of main no longer repeats release 1.0.
+Release 1.0 stays buildable from its commit. The commits after f51f83d change the flow and the project's checks for release 1.1 (above), so a build of main no longer repeats release 1.0.
 
 ### Targets against results
 
