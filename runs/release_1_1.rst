@@ -332,3 +332,13 @@ Figures per round, release run of commit 1264415
      - 0
 
 Against release 1.0 (table above): the top's flow and rounds read 31 to 33 antenna nets before the antenna stage (1.0: 38 to 39), and the stage placed 39 diodes (1.0: 40). ``make cell-count``: 105,988 cells placed for the whole design, 78,500 without buffers and ties; 114,040 in the final databases, with 8,159 antenna diodes besides.
+
+Development antenna stage with a margin at cell inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of the release run's build, the top's antenna stage ran again from the release run's ``base_eco2`` into ``base_eco2_antc`` with ``ANTENNA_CELL_MARGIN=10`` (every cell input that ``check_antennas`` reads within 10% of its limit counts as violating too, as in the partition's ECO), on 8 threads (the release ran on 11): 53 pins at the start, 51 diodes in round 1, 3 in round 2, and after round 3 two pins left (one over the limit), 54 diodes in 29.9 minutes. The strict deck on its GDS (10.6 minutes)::
+
+    Ant.b_Metal3             2 over       0 within 200  worst 247.4 at beryl_rcmc (397.155,1442.145;...)
+    strict antenna markers          10 over, 0 within                        FAIL
+
+The margin took a diode to ``hold15533`` but the reroute of the 54 diodes' nets left a new violation in the top's strip at (397.2, 1442.1) um that the stage's three rounds did not mend, worse than the release's 201.8. The option stays off by default. A next attempt would give the stage's last round only the pins still over the limit, or place the margin diodes before the top's second ECO round, whose reroute the antenna stage follows.

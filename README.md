@@ -56,7 +56,7 @@ What changed since release 1.0:
 - flat timing in all four modes at both corners;
 - flow stages and the antenna stage on 11 threads, and `make signoff SIGNOFF_RECORD=1` to renew the record from the release run.
 
-Open after release 1.1 (`signoff/pending`, `doc/integration.rst`, Known limitations): the strict deck's one gate at 201.8 (above; a development antenna stage with a 10% margin at cell inputs, `ANTENNA_CELL_MARGIN=10`, is in `runs/release_1_1.rst`), the top's aspect ratio, the partition's utilization, and the items of release 1.0 below that name neither antennas nor `fill_done`. `make signoff` of the release run ended with "signoff: failed: signoff-partition check-top-antenna own-checks".
+Open after release 1.1 (`signoff/pending`, `doc/integration.rst`, Known limitations): the strict deck's one gate at 201.8 (above; a development antenna stage with a 10% margin at cell inputs, `ANTENNA_CELL_MARGIN=10`, took a diode to that gate but left a new violation, worst 201.8 to 247.4, `runs/release_1_1.rst`), the top's aspect ratio, the partition's utilization, and the items of release 1.0 below that name neither antennas nor `fill_done`. `make signoff` of the release run ended with "signoff: failed: signoff-partition check-top-antenna own-checks".
 
 ## Release 1.0
 
