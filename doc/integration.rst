@@ -251,7 +251,7 @@ Release 1.1 gives SIGNOFF PASS at both levels on the databases of one ``make sig
      - State
    * - ``beryl_rcmc``
      - Antennas, kit's deck made stricter
-     - Sign-off's antenna check passes at both levels. The kit's antenna deck made stricter and held to the limit of 200 (``make check-top-antenna``) finds 10 markers over 200, worst 201.8, all on one gate: the input of the hold delay cell ``hold15533`` on the top input ``smp_data[68]``, in the top's strip, which ``check_antennas`` reads under 200. No marker lies at a gate inside a partition: each partition input has a diode beside its pin and the abstract carries the pins' antenna areas, so the top's ``check_antennas`` counts the gates behind them (release 1.0: 72 markers over 220 at 8 gates inside the partitions). An integrator who routes more wire onto ``smp_data[68]`` inside the block's outline should put a diode at that gate.
+     - Sign-off's antenna check passes at both levels. The kit's antenna deck made stricter and held to the limit of 200 (``make check-top-antenna``) finds 10 markers over 200, worst 201.8, all on one gate: the input of the hold delay cell ``hold15533`` on the net ``smp_data[68]``, which a register of the strip (``u_strip2``) drives, in the top's strip, which ``check_antennas`` reads under 200. No marker lies at a gate inside a partition: each partition input has a diode beside its pin and the abstract carries the pins' antenna areas, so the top's ``check_antennas`` counts the gates behind them (release 1.0: 72 markers over 220 at 8 gates inside the partitions).
    * - ``beryl_rcmc``
      - Outline
      - 2.16:1 against about 2.5:1, because the lower strips that would meet it did not route globally.

@@ -283,7 +283,7 @@ Strict deck on the released top
     Ant.b_TopMetal2          2 over       0 within 200  worst 201.8 at beryl_rcmc (2399.66,1335.145;...)
     strict antenna markers          10 over, 0 within                        FAIL
 
-All ten markers lie on one gate: the input of ``hold15533`` (``sg13g2_dlygate4sd3_1``), a hold delay cell of the top's strip at (2399.04, 1334.34) um on the net of the top input ``smp_data[68]``, 76 um above the partitions' outlines (which end at y 1,258.74 um). No marker lies at a gate inside a partition (release 1.0: 72 markers over 220 and 25 gates over 200 inside them). ``check_antennas`` read the gate under 200, so the antenna stage left it; the deck counts more of the net's metal on it, as it does for the SRAM inputs that the stage protects with a 45% margin. So the bar "no marker over 200" is missed by 1.8 on one gate, and the bar "none at a gate inside a partition" is met.
+All ten markers lie on one gate: the input of ``hold15533`` (``sg13g2_dlygate4sd3_1``), a hold delay cell of the top's strip at (2399.04, 1334.34) um on the net ``smp_data[68]``, which a register of the strip (``u_strip2``) drives, 76 um above the partitions' outlines (which end at y 1,258.74 um). No marker lies at a gate inside a partition (release 1.0: 72 markers over 220 and 25 gates over 200 inside them). ``check_antennas`` read the gate under 200, so the antenna stage left it; the deck counts more of the net's metal on it, as it does for the SRAM inputs that the stage protects with a 45% margin. So the bar "no marker over 200" is missed by 1.8 on one gate, and the bar "none at a gate inside a partition" is met.
 
 Hand-off and IR on the run's databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,4 +341,4 @@ On a copy of the release run's build, the top's antenna stage ran again from the
     Ant.b_Metal3             2 over       0 within 200  worst 247.4 at beryl_rcmc (397.155,1442.145;...)
     strict antenna markers          10 over, 0 within                        FAIL
 
-The margin took a diode to ``hold15533`` but the reroute of the 54 diodes' nets left a new violation in the top's strip at (397.2, 1442.1) um that the stage's three rounds did not mend, worse than the release's 201.8. The option stays off by default. A next attempt would give the stage's last round only the pins still over the limit, or place the margin diodes before the top's second ECO round, whose reroute the antenna stage follows.
+The margin put a diode on ``hold15533``'s net (``antenna_diode_43`` on ``smp_data[68]``, read from the stage's DEF) but the reroute of the 54 diodes' nets left a new violation in the top's strip at (397.2, 1442.1) um that the stage's three rounds did not mend, worse than the release's 201.8. The option stays off by default. A next attempt would give the stage's last round only the pins still over the limit, or place the margin diodes before the top's second ECO round, whose reroute the antenna stage follows.

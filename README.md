@@ -22,7 +22,7 @@ The bars of release 1.1:
 | Bar | Result | Run |
 | --- | --- | --- |
 | SIGNOFF PASS at both levels | both pass (above) | release run |
-| Strict antenna deck on the top's GDS: no marker over 200 | **missed**: 10 markers over 200, worst **201.8**, all on one gate, the input of the hold delay cell `hold15533` on the top input `smp_data[68]`, in the top's strip; `check_antennas` read it under 200, so the antenna stage left it (release 1.0: 72 markers over 220, worst 289.0) | `make check-top-antenna`, release run |
+| Strict antenna deck on the top's GDS: no marker over 200 | **missed**: 10 markers over 200, worst **201.8**, all on one gate, the input of the hold delay cell `hold15533` on the net `smp_data[68]`, which a register of the strip (`u_strip2`) drives, in the top's strip; `check_antennas` read it under 200, so the antenna stage left it (release 1.0: 72 markers over 220, worst 289.0) | `make check-top-antenna`, release run |
 | Strict deck: no marker at a gate inside a partition | met: none (release 1.0: 25 gates over 200 inside the partitions) | same |
 | Flat timing in four modes at both corners | 8 of 8 runs pass | `make check-flat-timing`, release run |
 | Floorplan check's partition misses down to utilization | met: utilization 49.7% alone; no port register beyond 100 um (worst `tbl_rdata[34]`, 98 um; `fill_done` within) | `make check-floorplan`, release run |
@@ -56,7 +56,7 @@ What changed since release 1.0:
 - flat timing in all four modes at both corners;
 - flow stages and the antenna stage on 11 threads, and `make signoff SIGNOFF_RECORD=1` to renew the record from the release run.
 
-Open after release 1.1 (`signoff/pending`, `doc/integration.rst`, Known limitations): the strict deck's one gate at 201.8 (above; a development antenna stage with a 10% margin at cell inputs, `ANTENNA_CELL_MARGIN=10`, took a diode to that gate but left a new violation, worst 201.8 to 247.4, `runs/release_1_1.rst`), the top's aspect ratio, the partition's utilization, and the items of release 1.0 below that name neither antennas nor `fill_done`. `make signoff` of the release run ended with "signoff: failed: signoff-partition check-top-antenna own-checks".
+Open after release 1.1 (`signoff/pending`, `doc/integration.rst`, Known limitations): the strict deck's one gate at 201.8 (above; a development antenna stage with a 10% margin at cell inputs, `ANTENNA_CELL_MARGIN=10`, put a diode on that gate's net but left a new violation, worst 201.8 to 247.4, `runs/release_1_1.rst`), the top's aspect ratio, the partition's utilization, and the items of release 1.0 below that name neither antennas nor `fill_done`. `make signoff` of the release run ended with "signoff: failed: signoff-partition check-top-antenna own-checks".
 
 ## Release 1.0
 
