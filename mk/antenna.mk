@@ -26,7 +26,9 @@ ANTENNA_THREADS = $(NUM_CORES)
 # reroute that leaves a gate over the limit is followed by one that mends it
 ANTENNA_ROUNDS ?= 5
 ANTENNA_GUARD_LENGTH ?=
-ANTENNA_KEEP_GUIDES ?= 1
+# 1: every net that a round does not repair gets its guides from before the
+# round back; all: the repaired nets too (flow/beryl_rcmc/antenna_repair.tcl)
+ANTENNA_KEEP_GUIDES ?= all
 # macro inputs within this margin (%) of the limit are repaired too, since the
 # kit's deck counts the SRAMs' own wiring that check_antennas doesn't
 ANTENNA_MACRO_MARGIN ?= 45

@@ -299,7 +299,15 @@ remove_fillers
 set violations [repairable [violating_pins $::env(ANTENNA_RESULTS)/antenna_before.rpt]]
 utl::info FLW 951 "[llength $violations] violating pins on [llength [lsort -unique [lsearch -all -inline -index 0 -subindices $violations *]]] nets before repair, [llength $::over_limit] of them over the limit"
 
-set keep_guides [expr {[info exists ::env(ANTENNA_KEEP_GUIDES)] && $::env(ANTENNA_KEEP_GUIDES) eq "1"}]
+set keep_guides [expr {[info exists ::env(ANTENNA_KEEP_GUIDES)] && $::env(ANTENNA_KEEP_GUIDES) ne "" && $::env(ANTENNA_KEEP_GUIDES) ne "0"}]
+# With ANTENNA_KEEP_GUIDES = all, the nets that a round repairs get their
+# saved guides back too, and the detailed router extends them to the new
+# diode's pin beside the gate. With new guides from the incremental global
+# route, two reset nets that got a diode for the margin came out 4 to 5 times
+# longer (455 to 2,271 um and 749 to 2,743 um) and broke sign-off's slew and
+# capacitance limits and the reset's recovery and setup at the slow corner
+# (development release run of commit f661891).
+set keep_touched_guides [expr {$keep_guides && $::env(ANTENNA_KEEP_GUIDES) eq "all"}]
 for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
   set round_start [clock seconds]
   set block [ord::get_db_block]
@@ -434,7 +442,7 @@ for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
   global_route -end_incremental
   utl::info FLW 957 "round $round: global route done after [elapsed $round_start]"
   if {$keep_guides} {
-    utl::info FLW 959 "round $round: saved guides put back on [restore_guides $saved_guides $touched] nets"
+    utl::info FLW 959 "round $round: saved guides put back on [restore_guides $saved_guides [expr {$keep_touched_guides ? [dict create] : $touched}]] nets"
   }
 
   # Note that the incremental global route writes new guides for untouched
