@@ -22,27 +22,15 @@ check-top-antenna-case:
 ANTENNA_FROM ?= $(TOP_ECO2_VARIANT)
 ANTENNA_TO ?= $(ANTENNA_FROM)_ant
 ANTENNA_THREADS = $(NUM_CORES)
-# rounds end early once no pin is left to mend; five, so that a round's
-# reroute that leaves a gate over the limit is followed by one that mends it
-ANTENNA_ROUNDS ?= 5
+ANTENNA_ROUNDS ?= 3
 ANTENNA_GUARD_LENGTH ?=
-# 1: every net that a round does not repair gets its guides from before the
-# round back; all: the repaired nets too (flow/beryl_rcmc/antenna_repair.tcl)
-ANTENNA_KEEP_GUIDES ?= all
+ANTENNA_KEEP_GUIDES ?= 1
 # macro inputs within this margin (%) of the limit are repaired too, since the
 # kit's deck counts the SRAMs' own wiring that check_antennas doesn't
 ANTENNA_MACRO_MARGIN ?= 45
-# other gates within this margin (%) of the limit are repaired too, as the
-# partition's ECO protects its own cells: the kit's deck made stricter counts
-# more metal than check_antennas (release 1.1's run of commit 1264415, with no
-# margin, left one gate at 201.8 in that deck that check_antennas read under
-# 200); empty, only cell inputs over the limit are
-ANTENNA_CELL_MARGIN ?= 10
-# on nets that a round routes again (those it repairs, and those on ports and
-# partition pins, which every round routes again), each cell input within this
-# margin (%) of the limit gets a diode too, so that a later round's reroute
-# can't take it over (flow/beryl_rcmc/antenna_repair.tcl); empty, none does
-ANTENNA_GUARD_MARGIN ?= 25
+# other gates within this margin (%) of the limit are repaired too when it is
+# set; empty, as in release 1.1's release run, only violating cell inputs are
+ANTENNA_CELL_MARGIN ?=
 ANTENNA_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(ANTENNA_TO)
 
 .PHONY: antenna-repair-top
@@ -53,7 +41,7 @@ antenna-repair-top:
 	FLOW_SETTINGS=$(TOP_RESULTS)/settings.tcl \
 	  ANTENNA_DESIGN=$(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(ANTENNA_FROM)/6_final.odb \
 	  ANTENNA_PARASITICS=$(ECO_SIGNOFF)/$(ANTENNA_FROM)/beryl_rcmc/parasitics ANTENNA_RESULTS=$(ANTENNA_RESULTS) \
-	  ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_GUARD_LENGTH=$(ANTENNA_GUARD_LENGTH) ANTENNA_KEEP_GUIDES=$(ANTENNA_KEEP_GUIDES) ANTENNA_MACRO_MARGIN=$(ANTENNA_MACRO_MARGIN) ANTENNA_CELL_MARGIN=$(ANTENNA_CELL_MARGIN) ANTENNA_GUARD_MARGIN=$(ANTENNA_GUARD_MARGIN) \
+	  ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_GUARD_LENGTH=$(ANTENNA_GUARD_LENGTH) ANTENNA_KEEP_GUIDES=$(ANTENNA_KEEP_GUIDES) ANTENNA_MACRO_MARGIN=$(ANTENNA_MACRO_MARGIN) ANTENNA_CELL_MARGIN=$(ANTENNA_CELL_MARGIN) \
 	  $(OPENROAD) -exit -no_init -threads $(ANTENNA_THREADS) flow/beryl_rcmc/antenna_repair.tcl
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ANTENNA_RESULTS)/
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ANTENNA_TO) NUM_CORES=$(NUM_CORES) \

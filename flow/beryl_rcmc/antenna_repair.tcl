@@ -43,8 +43,7 @@ proc find_named {kind name} {
   return $found
 }
 
-# each violating pin as {net instance pin}, from check_antennas' report; the
-# pins that break the limit itself are kept in ::over_limit as well
+# each violating pin as {net instance pin}, from check_antennas' report
 proc violating_pins {report} {
   check_antennas -report_file $report
   set pins {}
@@ -61,8 +60,6 @@ proc violating_pins {report} {
     }
   }
   close $file
-  set ::over_limit [lsort -unique $pins]
-  set ::verbose_report ""
   if {[info exists ::env(ANTENNA_MACRO_MARGIN)] && $::env(ANTENNA_MACRO_MARGIN) ne ""} {
     set cell_margin ""
     if {[info exists ::env(ANTENNA_CELL_MARGIN)]} {
@@ -82,21 +79,11 @@ proc violating_pins {report} {
 # ANTENNA_CELL_MARGIN each other gate within that margin: on release 1.1's
 # release run the kit's deck read one gate of the top's strip at 201.8,
 # where check_antennas read it under 200, and the partition's ECO already
-# protects its own cells within 10%. A pin within its margin that already has
-# a diode beside it starts no round of its own (see repairable below).
+# protects its own cells within 10%.
 proc macro_pins_over_margin {report margin {cell_margin ""}} {
   check_antennas -verbose -report_file $report
-  set ::verbose_report $report
-  set pins [pins_within_margin $report $margin $cell_margin]
-  utl::info FLW 959 "[llength $pins] input pins within their margin of the antenna limit ($margin% at macros, [expr {$cell_margin eq "" ? "none" : "$cell_margin%"}] at cells)"
-  return $pins
-}
-
-# each input pin of a verbose check_antennas report whose cumulative ratio
-# stands within its margin (%) of its limit, as {net instance pin}: margin at
-# macros, cell_margin at other cells; an empty margin leaves that kind out
-proc pins_within_margin {report margin cell_margin} {
   set pins {}
+  set macro 0
   set pin_margin ""
   set ratio ""
   set file [open $report]
@@ -124,7 +111,9 @@ proc pins_within_margin {report margin cell_margin} {
     }
   }
   close $file
-  return [lsort -unique $pins]
+  set pins [lsort -unique $pins]
+  utl::info FLW 959 "[llength $pins] input pins within their margin of the antenna limit ($margin% at macros, [expr {$cell_margin eq "" ? "none" : "$cell_margin%"}] at cells)"
+  return $pins
 }
 
 proc wire_length {net} {
@@ -260,54 +249,15 @@ proc add_diode {net iterm name} {
 # 150 um, 1,335 such diodes left the incremental global route congested and
 # the detailed route at 60,230 markers after its first pass.
 set guard_length [expr {[info exists ::env(ANTENNA_GUARD_LENGTH)] ? $::env(ANTENNA_GUARD_LENGTH) : ""}]
-
-# Every round also routes again the nets on ports and partition pins, about
-# 2,400 of them, so that a gate on one of them that stood just under the limit
-# can break it after the round's reroute, where no round is left to mend it:
-# with a 10% margin at cell inputs and three rounds, round 3 left a gate of the
-# top's strip over the limit (the kit's deck made stricter read it at 247.4),
-# and release 1.1's release run left the strip's one gate at 201.8 in that
-# deck. With ANTENNA_GUARD_MARGIN (in %), each cell input on a net that the
-# round routes again, whose cumulative ratio stands within that margin of its
-# limit, gets a diode in that round, so that no later reroute of its net can
-# take it over the limit.
-set guard_margin [expr {[info exists ::env(ANTENNA_GUARD_MARGIN)] ? $::env(ANTENNA_GUARD_MARGIN) : ""}]
 set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 3}]
 set report $::env(ANTENNA_RESULTS)/antenna_repair.rpt
 set diode_count 0
-set diodes_added 0
-
-# the pins that a round can mend: every pin over the limit, and each pin
-# within its margin that has no diode beside it yet
-proc repairable {pins} {
-  set kept {}
-  foreach violation $pins {
-    lassign $violation net_name inst_name pin_name
-    if {[lsearch -exact $::over_limit $violation] < 0} {
-      set net [find_named Net $net_name]
-      set inst [find_named Inst $inst_name]
-      if {$net eq "NULL" || $inst eq "NULL" || [has_diode_near $net [pin_place [$inst findITerm $pin_name]]]} {
-        continue
-      }
-    }
-    lappend kept $violation
-  }
-  return $kept
-}
 
 remove_fillers
-set violations [repairable [violating_pins $::env(ANTENNA_RESULTS)/antenna_before.rpt]]
-utl::info FLW 951 "[llength $violations] violating pins on [llength [lsort -unique [lsearch -all -inline -index 0 -subindices $violations *]]] nets before repair, [llength $::over_limit] of them over the limit"
+set violations [violating_pins $::env(ANTENNA_RESULTS)/antenna_before.rpt]
+utl::info FLW 951 "[llength $violations] violating pins on [llength [lsort -unique [lsearch -all -inline -index 0 -subindices $violations *]]] nets before repair"
 
-set keep_guides [expr {[info exists ::env(ANTENNA_KEEP_GUIDES)] && $::env(ANTENNA_KEEP_GUIDES) ne "" && $::env(ANTENNA_KEEP_GUIDES) ne "0"}]
-# With ANTENNA_KEEP_GUIDES = all, the nets that a round repairs get their
-# saved guides back too, and the detailed router extends them to the new
-# diode's pin beside the gate. With new guides from the incremental global
-# route, two reset nets that got a diode for the margin came out 4 to 5 times
-# longer (455 to 2,271 um and 749 to 2,743 um) and broke sign-off's slew and
-# capacitance limits and the reset's recovery and setup at the slow corner
-# (development release run of commit f661891).
-set keep_touched_guides [expr {$keep_guides && $::env(ANTENNA_KEEP_GUIDES) eq "all"}]
+set keep_guides [expr {[info exists ::env(ANTENNA_KEEP_GUIDES)] && $::env(ANTENNA_KEEP_GUIDES) eq "1"}]
 for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
   set round_start [clock seconds]
   set block [ord::get_db_block]
@@ -329,46 +279,12 @@ for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
     if {[has_diode_near $net [pin_place $iterm]]} {
       continue
     }
-    set diode_count [free_index antenna_diode_ $diode_count]
     set inst [add_diode $net $iterm antenna_diode_$diode_count]
     lappend added $inst
     dict set new [$inst getName] 1
     incr diode_count
   }
   set repaired [llength $added]
-
-  # guard diodes at the gates near the limit on nets that this round routes again
-  if {$guard_margin ne ""} {
-    if {$::verbose_report eq ""} {
-      set ::verbose_report $::env(ANTENNA_RESULTS)/antenna_guard_$round.rpt
-      check_antennas -verbose -report_file $::verbose_report
-    }
-    foreach candidate [pins_within_margin $::verbose_report "" $guard_margin] {
-      lassign $candidate net_name inst_name pin_name
-      set net [find_named Net $net_name]
-      set inst [find_named Inst $inst_name]
-      if {$net eq "NULL" || $inst eq "NULL"} {
-        utl::error FLW 973 "guard candidate $net_name $inst_name/$pin_name not found"
-      }
-      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {![dict exists $touched $net_name] && ![on_edge_pin $net]} {
-        continue
-      }
-      set iterm [$inst findITerm $pin_name]
-      if {[has_diode_near $net [pin_place $iterm]]} {
-        continue
-      }
-      set diode_count [free_index antenna_diode_ $diode_count]
-      set diode [add_diode $net $iterm antenna_diode_$diode_count]
-      lappend added $diode
-      dict set new [$diode getName] 1
-      incr diode_count
-      dict set touched $net_name $net
-    }
-  }
-  set guarded [expr {[llength $added] - $repaired}]
 
   # guard diodes on the long nets that this round routes again
   set kept [dict create]
@@ -394,7 +310,6 @@ for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
       if {[has_diode_near $net [pin_place $iterm]]} {
         continue
       }
-      set diode_count [free_index antenna_diode_ $diode_count]
       set inst [add_diode $net $iterm antenna_diode_$diode_count]
       lappend added $inst
       dict set new [$inst getName] 1
@@ -403,8 +318,7 @@ for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
       dict unset kept $name
     }
   }
-  incr diodes_added [llength $added]
-  utl::info FLW 952 "round $round: [llength $added] diodes, $guarded of them guards within $guard_margin% on rerouted nets, [expr {[llength $added] - $repaired - $guarded}] on long rerouted nets"
+  utl::info FLW 952 "round $round: [llength $added] diodes, [expr {[llength $added] - $repaired}] of them on long rerouted nets"
 
   # only the new diodes move
   set locked {}
@@ -442,7 +356,7 @@ for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
   global_route -end_incremental
   utl::info FLW 957 "round $round: global route done after [elapsed $round_start]"
   if {$keep_guides} {
-    utl::info FLW 959 "round $round: saved guides put back on [restore_guides $saved_guides [expr {$keep_touched_guides ? [dict create] : $touched}]] nets"
+    utl::info FLW 959 "round $round: saved guides put back on [restore_guides $saved_guides $touched] nets"
   }
 
   # Note that the incremental global route writes new guides for untouched
@@ -452,10 +366,10 @@ for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
   utl::info FLW 954 "round $round: [dict size $touched] repaired nets and [dict size $kept] nets on ports and macro pins routed again"
   detailed_route -output_drc $::env(ANTENNA_RESULTS)/antenna_route_drc_$round.rpt -verbose 1
 
-  set violations [repairable [violating_pins $report]]
-  utl::info FLW 955 "round $round: [llength $violations] violating pins left, [llength $::over_limit] of them over the limit, after [elapsed $round_start]"
+  set violations [violating_pins $report]
+  utl::info FLW 955 "round $round: [llength $violations] violating pins left, after [elapsed $round_start]"
 }
-utl::info FLW 956 "$diodes_added diodes added, [llength $violations] violating pins left, [llength $::over_limit] of them over the limit, after [elapsed $stage_start]"
+utl::info FLW 956 "$diode_count diodes added, [llength $violations] violating pins left, after [elapsed $stage_start]"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
