@@ -342,3 +342,64 @@ On a copy of the release run's build, the top's antenna stage ran again from the
     strict antenna markers          10 over, 0 within                        FAIL
 
 The margin put a diode on ``hold15533``'s net (``antenna_diode_43`` on ``smp_data[68]``, read from the stage's DEF) but the reroute of the 54 diodes' nets left a new violation in the top's strip at (397.2, 1442.1) um that the stage's three rounds did not mend, worse than the release's 201.8. The option stays off by default. A next attempt would give the stage's last round only the pins still over the limit, or place the margin diodes before the top's second ECO round, whose reroute the antenna stage follows.
+
+Third attempt: margin and guard diodes, run of commit f661891
+-------------------------------------------------------------
+
+The development stage above left the round count as the limit: its third round's reroute put a gate over the limit that no round was left to mend. Commit f661891 changed the top's antenna stage (``flow/beryl_rcmc/antenna_repair.tcl``, ``mk/antenna.mk``) in four ways:
+
+- ``ANTENNA_CELL_MARGIN=10`` by default: a cell input that ``check_antennas`` reads within 10% of its limit counts as violating, as in the partition's ECO;
+- ``ANTENNA_GUARD_MARGIN=25``: on a net that the round routes again (one it repairs, or one on a port or partition pin, which every round routes again), each cell input within 25% of its limit gets a diode in that round, so that a later reroute can't take it over;
+- up to five rounds (``ANTENNA_ROUNDS``), ending early once no pin is left to mend;
+- a pin within its margin that already has a diode beside it starts no round of its own.
+
+The stage was first run on a routed test block from the flow's own examples with exaggerated margins, to take every new branch (margin, guard, a pin within its margin that has a diode, names past those in use); it ran without error and left no pin. Then ``make signoff SIGNOFF_RECORD=1`` ran from a clean checkout of f661891 with an empty ``build/``, on 11 threads, from 18:43 to 21:10 (the session's clock). The partition's flow and both of its ECO rounds repeat the release run of commit 1264415 (the same setup and hold at each round's start and after its repair), and its sign-off gave SIGNOFF PASS (29 passed). The top's flow and ECO rounds are those of 1.1 too (setup +0.140 ns and hold +0.030 ns at the antenna stage's start). The stage:
+
+- before its repair: 52 pins on 51 nets, 34 of them over the limit, the rest within the margins;
+- round 1: 58 diodes, 7 of them guards; it routed 58 repaired nets and 2,386 nets on ports and partition pins again and left 2 pins, 1 over the limit;
+- round 2: 3 diodes (1 guard), 1 pin left, none over the limit; round 3: 2 diodes (1 guard), 0 pins left;
+- 63 diodes in 23.4 minutes.
+
+The strict deck on its GDS (``make check-top-antenna``, 12.0 minutes)::
+
+    strict antenna run              klayout exited with 0 after 12.0 min                              PASS
+    strict antenna markers          0 over, 0 within                                                  PASS
+
+But the top failed sign-off (28 passed; failed: slack, electrical)::
+
+    FAIL  electrical   21 of 37 items passed, 103 s
+            fail slew/func/slow_1p08V_125C: 22 pins over; worst _13268_/A2 3.898 ns (at most 2.507), antenna_diode_32/A 3.898 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout15989/X 576.5 fF (at most 300), fanout15743/X 561.3 fF (at most 300)
+    FAIL  slack        70 of 78 items passed, 106 s
+            fail recovery/func/slow_1p08V_125C: -1.3301 ns (at least 0), u_core_reset.stage2$_DFF_PN0_/Q to u_strip0/part_grp_start$_DFF_PN0_/RESET_B; 30 of 416 endpoints miss, by 20.1 ns in all
+            fail setup/func/slow_1p08V_125C: -1.0808 ns (at least 0), u_core_reset.stage2$_DFF_PN0_/Q to u_part0/rst_n; 8 of 10743 endpoints miss, by 3.983 ns in all
+
+and the flat timing check failed at the slow corner in all four modes (func -1.670 ns, into the partitions). The cause, read from the stage's input and output databases: two nets of the core reset's fanout tree each got a diode for the margin (``_13268_/A2`` on ``net15987`` stood at 187.6 against 200 at Metal3), and each came out 4 to 5 times longer after its reroute, ``net15987`` (behind ``fanout15989``) from 455 to 2,271 um and ``net15741`` (behind ``fanout15743``) from 749 to 2,743 um. Of the stage's other nets with diodes, none grew by more than 265 um. A repaired net was routed again on new guides from the incremental global route, which on these two nets took a long detour; the release run of commit 1264415 routed its 39 diodes' nets so, and sign-off found none of them over a limit.
+
+Commit 04ab84e gave the repaired nets their guides from before the round back as well (``ANTENNA_KEEP_GUIDES=all``), so that each would be routed again along its old path; the detailed router extends a net's guides to a pin that lies outside them, here the new diode beside its gate. On the test block the stage then routed 103 diodes' nets with no violation. On the top (the stage alone, from the run's ``base_eco2`` into ``base_eco2_antk``, on 11 threads) it did not converge: round 1 placed the same 58 diodes and left 6 pins over the limit (with new guides: 1), and rounds 2 and 3 each placed 6 or 7 diodes and left the same 6 pins over the limit, two SRAM address inputs of ``u_param_store.u_param_b`` and four strip register inputs (``u_strip0/part_fill_data[1]``, ``u_strip3/part_prm_phase_step[23]``, ``u_strip3/part_fill_data[50]``, ``u_strip0/part_tbl_wdata[35]``). On its old guides the router joins the new diode from wherever the old route passes nearest, which need not be the low metal beside the gate, and the check counts a diode only where it joins by the layer or below. The stage was stopped in its fourth round, and the release run of commit 04ab84e, started beside it, was stopped in the partition's flow.
+
+So the third attempt cleared the strict deck but not sign-off, and the release keeps 1.1's antenna stage: commit 97dde3e restores the stage and its settings to those of commit 3718269 (commit 1264415's behaviour), and its release run follows.
+
+Development antenna stage with detours taken back
+-------------------------------------------------
+
+After the third attempt a development stage (``flow/beryl_rcmc/antenna_repair_guard.tcl``, ``make antenna-repair-top-guard``; the release's stage is unchanged) keeps its margin and guard diodes and new guides, and adds one step: after each round's detailed route, a diode placed for a margin or a guard (at a cell input under the limit) whose net came out more than twice as long and at least 500 um longer is taken out again, and that net is routed once more on its guides from before the round, as it was; its gates get no such diode later. A net repaired because it breaks the limit, or for the 45% margin at SRAM inputs, keeps its diode. On the test block the step, forced onto every net, took out 102 diodes and routed their 75 nets again with no violation.
+
+It ran on the third attempt's ``base_eco2`` (run of commit f661891) into ``base_eco2_antd``, on 4 threads, with the steps of ``make antenna-repair-top-guard NUM_CORES=4`` (the stage, then the flow's report and GDS), from 21:44 to 22:35:
+
+- before its repair: 52 pins on 51 nets, 34 of them over the limit, as in the third attempt;
+- round 1: 58 diodes (7 guards); ``net15741`` came out 2,743.3 um long (748.7 before) and ``net15987`` 2,271.1 um (455.3), the same as in the third attempt; each lost its margin diode and was routed again on its old guides, to 777.6 and 448.5 um; 2 pins left, 1 over the limit;
+- round 2: 3 diodes, 1 pin left, none over the limit; round 3: 2 diodes, 0 pins left; 61 diodes in 44.8 minutes.
+
+The strict deck on its GDS (11.9 minutes)::
+
+    strict antenna run              klayout exited with 0 after 11.9 min                              PASS
+    strict antenna markers          0 over, 0 within                                                  PASS
+
+``signoff run signoff/beryl_rcmc.toml -D variant=base_eco2_antd`` (4 jobs, its own output folder) gave SIGNOFF FAIL, 29 passed, failed electrical and record (the record is the clone's ``runs/signoff.csv``, which the run of commit f661891 had renewed with its own figures, setup -1.3301 ns; against it the setup of +0.0675 ns is out of bounds). Setup +0.067 ns, hold +0.030 ns, drc, lvs, routing, antenna and IR pass::
+
+    PASS  slack        78 of 78 items passed, 393 s
+    FAIL  electrical   33 of 37 items passed, 311 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst u_param_store.u_param_b.u_macro/A_ADDR[8] 0.7214 ns (at most 0.5952), u_param_store.u_param_b.u_macro/A_BIST_ADDR[5] 0.6213 ns (at most 0.5952)
+
+The reset nets are mended and timing passes, but two address inputs of the parameter SRAM ``u_param_b`` break their slew limit at the slow corner, in every mode. Their nets were repaired for the limit or the SRAM margin, so they kept new guides and came out longer: of the stage's repaired nets, six grew by more than 100 um, among them ``net12948`` (``A_BIST_ADDR[5]``) from 356.7 to 552.5 um and ``net13280`` from 366.6 to 621.6 um (read from the input and output databases), with the diode beside an SRAM pin placed up to 77 um from it, outside the macro. In the third attempt the same nets grew alike (356.7 to 562.1 and 366.6 to 623.6 um), hidden there behind the reset nets' 22 pins. A next step would size up the drivers of repaired nets that reach an SRAM input, or route them again until their slew is met, before the stage ends. This stage was not run from a clean checkout, and the release keeps 1.1's stage.

@@ -452,3 +452,33 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0 (sign-off drc passes)
      - 529,600
      - Release 1.1 runs
+   * - run of commit f661891 (``base_eco2``), third antenna attempt
+     - ``rcmc_partition``
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS, the release run of commit 1264415 repeated
+     - +0.048
+     - 0.00
+     - +0.044
+     - 
+     - 0 (sign-off drc passes)
+     - 337,849
+     - Release 1.1 runs
+   * - run of commit f661891 (``base_eco2_ant``), third antenna attempt: margin and guard diodes
+     - ``beryl_rcmc``
+     - ``make signoff`` from a clean checkout; strict deck 0 markers; SIGNOFF FAIL on slack and electrical (two reset nets rerouted 4 to 5 times longer; recovery -1.330 ns)
+     - -1.081
+     - -3.983
+     - +0.029
+     - 
+     - 0 (sign-off drc passes)
+     - 529,730
+     - Release 1.1 runs
+   * - development ``base_eco2_antd`` (on the run of commit f661891): margin and guard diodes, detours taken back
+     - ``beryl_rcmc``
+     - antenna stage on 4 threads, report and GDS; strict deck 0 markers; sign-off FAIL on electrical (slew at two SRAM address inputs, 0.721 ns against 0.595) and on the clone's record
+     - +0.067
+     - 0.00
+     - +0.030
+     - 
+     - 0 (sign-off drc passes)
+     - 529,720
+     - Release 1.1 runs
