@@ -1,7 +1,7 @@
 Release 1.1 runs
 ================
 
-Release 1.1 is made when one ``make signoff`` from a clean checkout of its commit, with an empty ``build/``, runs end to end and both levels give SIGNOFF PASS, with ``make handoff`` and ``make ir-em`` on that run's databases. The release run of commit 1264415 (below) ran end to end: both levels give SIGNOFF PASS on its databases, the partition's from a second sign-off run at commit 39b3b00, whose only change is the pending row that the run's own partition sign-off failed; ``make handoff`` and ``make ir-em`` passed on them. The strict antenna deck on its top GDS misses the bar of 200 by 1.8 on one gate of the top's strip. This record gives each attempt and what it found.
+Release 1.1 is made when one ``make signoff`` from a clean checkout of its commit, with an empty ``build/``, runs end to end and both levels give SIGNOFF PASS, with ``make handoff`` and ``make ir-em`` on that run's databases. The release run of commit 97dde3e (last section) did so: both levels give SIGNOFF PASS in the run itself, and ``make handoff`` and ``make ir-em`` passed on its databases. The strict antenna deck on its top GDS misses the bar of 200 by 1.8 on one gate of the top's strip; three attempts at that gate in the top's antenna stage are recorded below, the third of which cleared the deck and failed sign-off, and a development stage after them. This record gives each attempt and what it found, in order.
 
 Release run of commit a944105
 -----------------------------
@@ -403,3 +403,81 @@ The strict deck on its GDS (11.9 minutes)::
             fail slew/func/slow_1p08V_125C: 2 pins over; worst u_param_store.u_param_b.u_macro/A_ADDR[8] 0.7214 ns (at most 0.5952), u_param_store.u_param_b.u_macro/A_BIST_ADDR[5] 0.6213 ns (at most 0.5952)
 
 The reset nets are mended and timing passes, but two address inputs of the parameter SRAM ``u_param_b`` break their slew limit at the slow corner, in every mode. Their nets were repaired for the limit or the SRAM margin, so they kept new guides and came out longer: of the stage's repaired nets, six grew by more than 100 um, among them ``net12948`` (``A_BIST_ADDR[5]``) from 356.7 to 552.5 um and ``net13280`` from 366.6 to 621.6 um (read from the input and output databases), with the diode beside an SRAM pin placed up to 77 um from it, outside the macro. In the third attempt the same nets grew alike (356.7 to 562.1 and 366.6 to 623.6 um), hidden there behind the reset nets' 22 pins. A next step would size up the drivers of repaired nets that reach an SRAM input, or route them again until their slew is met, before the stage ends. This stage was not run from a clean checkout, and the release keeps 1.1's stage.
+
+Release run of commit 97dde3e
+-----------------------------
+
+Commit 97dde3e (the top's antenna stage as in commit 1264415) was cloned into a new folder, with ``build/`` a link to an empty folder under ``/var/cache``, and ``make signoff SIGNOFF_RECORD=1`` ran in it on the machine with 15 cores, flow stages on 11 threads; the development stage of the section above ran beside it on 4 threads until 22:35. Nothing was reused from another build. Timeline (file times of the stage results; the session's clock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Took
+   * - start
+     - 21:40
+     -
+   * - partition flow ``base`` to GDS
+     - 22:03
+     - 23 min
+   * - partition ECO round 1 (``base_eco``)
+     - 22:20
+     - 17 min
+   * - partition ECO round 2 (``base_eco2``, the release), views
+     - 22:36
+     - 16 min
+   * - top flow ``base`` to GDS on the partition's views (partition sign-off beside it)
+     - 23:11
+     - 35 min
+   * - top ECO round 1 (``base_eco``)
+     - 23:21
+     - 10 min
+   * - top ECO round 2 (``base_eco2``)
+     - 23:33
+     - 12 min
+   * - top antenna stage (``base_eco2_ant``, the release), report and GDS
+     - 23:56
+     - 23 min
+   * - top sign-off (strict deck and the top's BIST power beside it), then the project's own checks
+     - 00:16
+     - 20 min
+
+Every stage repeats the release run of commit 1264415: the partition's rounds (second round: setup +0.032 ns and hold +0.028 ns at its start, +0.094 ns and +0.039 ns after its repair, 11 nets changed), the top's rounds (round 1: hold -0.018 ns at its start and +0.031 ns after, 55 nets changed; round 2: 3 nets changed, setup +0.138 ns, hold +0.031 ns), the antenna stage's 39 diodes (here: 36 pins on 35 nets before its repair, 3, 1 and 0 pins left after its three rounds, 17.7 minutes) and every sign-off figure below.
+
+``rcmc_partition`` ``base_eco2``: **SIGNOFF PASS** (29 passed; not applicable: frozen, rebuilt, levels, faults, record). Setup +0.0476 ns (capture, slow corner; func +0.119 ns), hold +0.0440 ns (fast corner), clock slew 106.6 ps, port skew 0.074 ns, IR drop 0.208%, 337,849 um2 of cells, 1,468,475 um of wire, 36.05 mW with the workload.
+
+``beryl_rcmc`` ``base_eco2_ant``: **SIGNOFF PASS** (30 passed; not applicable: frozen, rebuilt, faults, record)::
+
+    PASS  electrical   37 of 37 items passed, 162 s
+    PASS  slack        78 of 78 items passed, 163 s
+    PASS  clocks       44 of 44 items passed, 377 s
+    PASS  ir           2 of 2 items passed, 671 s
+    PASS  routing      6 of 6 items passed, 681 s
+    PASS  lvs          11 of 11 items passed, 853 s
+    PASS  drc          3 of 3 items passed, 886 s
+    SIGNOFF PASS beryl_rcmc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.0987 ns (slow corner, func, capture and mbist), hold +0.0306 ns (fast corner), 45,382 timed endpoints, 529,600 um2 of cells, 2,858,502 um of wire, 183.46 mW with the workload, IR drop 0.569% (6.83 mV), clock slew 82.4 ps, port skew 0.234 ns. The run renewed ``runs/signoff.csv`` from both levels.
+
+The strict deck on the released top (``make check-top-antenna``)::
+
+    Ant.b_TopMetal2          2 over       0 within 200  worst 201.8 at beryl_rcmc (2399.66,1335.145;2399.66,1335.565;2399.79,1335.565;2399.79,1335.145)
+    strict antenna markers          10 over, 0 within                                                 FAIL
+
+the same ten markers on the one gate ``hold15533`` as in the run of commit 1264415 (section "Strict deck on the released top" above); none at a gate inside a partition.
+
+The project's own checks of the run: the SRAM-reset check, scan shift (8 of 8 and 40 of 40 chains), the reset checks on both final netlists (11 of 11 outputs known), flat timing (8 of 8 runs, four modes at both corners) and current density pass; the floorplan check fails on the partition's utilization alone (49.7%; no port register beyond 100 um, worst ``tbl_rdata[34]`` at 98 um), as ``tests/floorplan_partition_misses`` expects. ``make signoff`` ended at 00:16 with "signoff: failed: check-top-antenna own-checks" (2 hours 36 minutes). The placement and routing pictures that ``make pictures-partition`` and ``make pictures-top`` draw from the run's releases are byte for byte those committed from the run of commit 1264415 (``runs/images/rcmc_partition_base_eco2_*.png``, ``runs/images/beryl_rcmc_base_eco2_ant_*.png``), and the run's ``runs/signoff.csv`` is the committed one.
+
+Hand-off and IR on the run's databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` and then ``make ir-em`` ran in the run's folder on its databases after its ``make signoff``; both exited 0 (00:14 to 00:23). The LEF-against-GDS check passes at both levels (380 and 329 pins with no fault, 378 and 327 signal pins with ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``, the four partitions in the top's GDS with their metal as in their own), and the views' arcs stand beside routed timing at three corners with no arc missing (``build/handoff/view_arcs.txt``). The IR and EM report at 1.25 times the power (``build/handoff/ir_em/summary.txt``)::
+
+    activity   rail         partition    top, sign-off   top, own run  top, at blocks  factor              top              sum  verdict
+    workload   VDD       3.12 (0.26%)     8.33 (0.69%)           9.20            7.42    1.00     9.20 (0.77%)    12.32 (1.03%)  PASS
+    workload   VSS       2.59 (0.22%)     8.53 (0.71%)           7.89            8.23    1.08     8.53 (0.71%)    11.12 (0.93%)  PASS
+    bist       VDD       2.79 (0.23%)     8.32 (0.69%)           9.02            6.54    1.00     9.02 (0.75%)    11.81 (0.98%)  PASS
+    bist       VSS       2.28 (0.19%)     8.53 (0.71%)           7.99            7.30    1.08     8.64 (0.72%)    10.92 (0.91%)  PASS
+
+Current density is at most 0.470 of ``DCCURRENTDENSITY`` (Metal1 of the top's VDD under BIST, limit 0.7); ``ir-em: 0 failing``. These are the figures of the run of commit 1264415.

@@ -482,3 +482,23 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0 (sign-off drc passes)
      - 529,720
      - Release 1.1 runs
+   * - release run of commit 97dde3e (``base_eco2``)
+     - ``rcmc_partition``
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS; the run of commit 1264415 repeated
+     - +0.048
+     - 0.00
+     - +0.044
+     - 
+     - 0 (sign-off drc passes)
+     - 337,849
+     - Release 1.1 runs
+   * - release run of commit 97dde3e (``base_eco2_ant``), release 1.1
+     - ``beryl_rcmc``
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS; strict deck 10 markers over 200, worst 201.8, one gate of the top's strip
+     - +0.099
+     - 0.00
+     - +0.031
+     - 
+     - 0 (sign-off drc passes)
+     - 529,600
+     - Release 1.1 runs

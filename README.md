@@ -8,21 +8,21 @@ Release 1.1's top, placed and routed, is `runs/images/beryl_rcmc_base_eco2_ant_p
 
 ## Release 1.1
 
-Release 1.1 protects the partition's inputs against antenna damage and holds the checks to the kit's antenna limit of 200 (`runs/input_diodes.rst`, review row DR-32). Its release run is one `make signoff SIGNOFF_RECORD=1` from a clean checkout of commit 1264415 with an empty `build/`, flow stages on 11 threads, which ran end to end in 2 hours 24 minutes, then `make handoff` and `make ir-em` on its databases (`runs/release_1_1.rst`, "Release run of commit 1264415"):
+Release 1.1 protects the partition's inputs against antenna damage and holds the checks to the kit's antenna limit of 200 (`runs/input_diodes.rst`, review row DR-32). It is commit 97dde3e. Its release run is one `make signoff SIGNOFF_RECORD=1` from a clean checkout of that commit with an empty `build/`, flow stages on 11 threads, which ran end to end from 21:40 to 00:16 (2 hours 36 minutes), then `make handoff` and `make ir-em` on its databases (`runs/release_1_1.rst`, "Release run of commit 97dde3e"):
 
 | Level | Release variant | Sign-off verdict |
 | --- | --- | --- |
-| `rcmc_partition` | `base_eco2` (flow `base`, two ECO rounds) | **SIGNOFF PASS** (29 passed) in a second sign-off run on the release run's database at commit 39b3b00; the run's own sign-off at commit 1264415 failed only on the stale pending row for the partition's setup ("nothing fails under the pending row rcmc_partition:slack: remove the row"), which 39b3b00 removes and which is no input of the flow |
+| `rcmc_partition` | `base_eco2` (flow `base`, two ECO rounds) | **SIGNOFF PASS** (29 passed) |
 | `beryl_rcmc` | `base_eco2_ant` (flow `base`, two ECO rounds, antenna stage) | **SIGNOFF PASS** (30 passed) |
 
-The run's folder was moved to commit 39b3b00 after the partition's views were made, so the top's later steps and sign-off ran from it. Main's later commits add an option of the top's antenna stage that is off by default (`ANTENNA_CELL_MARGIN`) and the records; no `make signoff` of commit 39b3b00 or later has run from an empty `build/`.
+Commit 97dde3e's flow is that of commit 1264415, whose release run gave the same sign-off figures and pictures (`runs/release_1_1.rst`); its top antenna stage is 1.1's, after a third attempt at the strict deck with margin and guard diodes failed sign-off (below). Main's later commits add a development antenna stage beside the release's (`make antenna-repair-top-guard`, not part of `make signoff`) and the records.
 
 The bars of release 1.1:
 
 | Bar | Result | Run |
 | --- | --- | --- |
 | SIGNOFF PASS at both levels | both pass (above) | release run |
-| Strict antenna deck on the top's GDS: no marker over 200 | **missed**: 10 markers over 200, worst **201.8**, all on one gate, the input of the hold delay cell `hold15533` on the net `smp_data[68]`, which a register of the strip (`u_strip2`) drives, in the top's strip; `check_antennas` read it under 200, so the antenna stage left it (release 1.0: 72 markers over 220, worst 289.0) | `make check-top-antenna`, release run |
+| Strict antenna deck on the top's GDS: no marker over 200 | **missed after three attempts**, best figure on a signed-off layout **201.8**: 10 markers over 200, all on one gate, the input of the hold delay cell `hold15533` on the net `smp_data[68]`, which a register of the strip (`u_strip2`) drives, in the top's strip; `check_antennas` reads it under 200, so the antenna stage leaves it (release 1.0: 72 markers over 220, worst 289.0). Attempts: (1) the antenna stage as released; (2) a 10% margin at cell inputs, three rounds: worst 247.4, a new gate that the last round's reroute put over the limit; (3) the 10% margin, guard diodes within 25% on every net that a round routes again, up to five rounds (commit f661891): **0 markers**, but the top failed sign-off, because two reset nets with margin diodes came out 4 to 5 times longer on new global-route guides (slew 3.898 ns against 2.507, recovery -1.330 ns); with the repaired nets kept on their old guides (commit 04ab84e), the new diodes did not protect their gates (6 pins over the limit after each of three rounds) | `make check-top-antenna`, release run; attempts in `runs/release_1_1.rst` |
 | Strict deck: no marker at a gate inside a partition | met: none (release 1.0: 25 gates over 200 inside the partitions) | same |
 | Flat timing in four modes at both corners | 8 of 8 runs pass | `make check-flat-timing`, release run |
 | Floorplan check's partition misses down to utilization | met: utilization 49.7% alone; no port register beyond 100 um (worst `tbl_rdata[34]`, 98 um; `fill_done` within) | `make check-floorplan`, release run |
@@ -56,7 +56,7 @@ What changed since release 1.0:
 - flat timing in all four modes at both corners;
 - flow stages and the antenna stage on 11 threads, and `make signoff SIGNOFF_RECORD=1` to renew the record from the release run.
 
-Open after release 1.1 (`signoff/pending`, `doc/integration.rst`, Known limitations): the strict deck's one gate at 201.8 (above; a development antenna stage with a 10% margin at cell inputs, `ANTENNA_CELL_MARGIN=10`, put a diode on that gate's net but left a new violation, worst 201.8 to 247.4, `runs/release_1_1.rst`), the top's aspect ratio, the partition's utilization, and the items of release 1.0 below that name neither antennas nor `fill_done`. `make signoff` of the release run ended with "signoff: failed: signoff-partition check-top-antenna own-checks".
+Open after release 1.1 (`signoff/pending`, `doc/integration.rst`, Known limitations): the strict deck's one gate at 201.8 (above, missed after three attempts; the third cleared the deck and showed the way, once a repaired net's reroute is kept from long detours; a development stage that also takes a margin diode back out where its net's reroute makes a long detour left no marker and met timing, but missed the slew limit at two SRAM address inputs, `make antenna-repair-top-guard`), the top's aspect ratio, the partition's utilization, and the items of release 1.0 below that name neither antennas nor `fill_done`. `make signoff` of the release run ended with "signoff: failed: check-top-antenna own-checks".
 
 ## Release 1.0
 
@@ -141,6 +141,7 @@ The test command is `make ci`, which `.ci/run` calls on every landing: the model
 | `make flow-all` | both levels from RTL to GDS and views: the partition's flow variant, its two ECO rounds (`VARIANT_eco`, then `VARIANT_eco2`, the partition's release, whose views the top reads), the top, its two ECO rounds and its antenna stage (`VARIANT_eco2_ant`, the top's release) |
 | `make eco-round-partition`, `make eco-round-top` | one ECO round with sign-off's parasitics, from variant `ECO_FROM` to `ECO_TO`; when its repair changes a net it routes again the nets it touches and those on ports and macro pins (`ECO_REROUTE=all` routes every net again), and when it changes none it keeps the routing; the top's detailed router stops after 16 passes |
 | `make top-release` | the top's two ECO rounds on its routed variant, into variant `VARIANT_eco2`, then the antenna stage (`make antenna-repair-top`, on the flow's 11 threads) into `VARIANT_eco2_ant`, the top's release |
+| `make antenna-repair-top-guard` | development antenna stage, not the release's: from `ANTENNA_FROM` (the top's `VARIANT_eco2`) into its variant with the suffix `_antd`, with a 10% margin at cell inputs, guard diodes within 25% of the limit on rerouted nets, up to five rounds, and a margin or guard diode taken back out where its net's reroute makes a long detour (`runs/release_1_1.rst`) |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` at each level on its release (the partition's beside the top's flow, with the BIST power runs for the current-density check), and the project's own checks; every step runs, and the target fails at the end if any step failed; `SIGNOFF_RECORD=1` renews the record (`runs/signoff.csv`) from both runs |
 | `make signoff-partition`, `make signoff-top` | the whole sign-off run of one level's release (`SIGNOFF_VARIANT` names another variant) |
 | `make own-checks` | floorplan, SRAM-reset, scan shift, reset, flat timing (four modes at two corners), current density and the strict antenna deck on the sign-off runs' results |
