@@ -46,7 +46,7 @@ $(1)/synth.stamp: flow/common.mk $(wildcard flow/$(2)/config.mk flow/$(2)/synthe
 	rm -f $(1)/1_* $(1)/2_*.odb $(1)/3_*.odb
 	@touch $$@
 
-$(1)/floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(filter-out %/clock.tcl %/post_cts.tcl %/antennas.tcl %/layers.tcl %/eco.tcl %/eco_grid.tcl,$(wildcard flow/$(2)/*.tcl)) $(1)/synth.stamp
+$(1)/floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(filter-out %/clock.tcl %/post_cts.tcl %/antennas.tcl %/layers.tcl %/eco.tcl %/eco_grid.tcl %/antenna_repair.tcl %/extract_rc.tcl,$(wildcard flow/$(2)/*.tcl)) $(1)/synth.stamp
 	rm -f $(1)/2_*.odb $(1)/3_*.odb
 	@touch $$@
 
@@ -200,7 +200,7 @@ $(TOP_ECO2)/6_final.odb: $(TOP_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory eco-round-top ECO_FROM=$(VARIANT) ECO_TO=$(VARIANT)_eco ECO_REROUTE=
 	$(MAKE) --no-print-directory eco-round-top ECO_FROM=$(VARIANT)_eco ECO_TO=$(TOP_ECO2_VARIANT) ECO_REROUTE=
 
-$(TOP_RELEASE)/6_final.odb: $(TOP_ECO2)/6_final.odb
+$(TOP_RELEASE)/6_final.odb: $(TOP_ECO2)/6_final.odb flow/beryl_rcmc/antenna_repair.tcl flow/beryl_rcmc/extract_rc.tcl mk/antenna.mk
 	$(MAKE) --no-print-directory antenna-repair-top ANTENNA_FROM=$(TOP_ECO2_VARIANT) ANTENNA_TO=$(TOP_RELEASE_VARIANT)
 
 .PHONY: top-release

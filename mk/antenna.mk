@@ -22,20 +22,30 @@ check-top-antenna-case:
 ANTENNA_FROM ?= $(TOP_ECO2_VARIANT)
 ANTENNA_TO ?= $(ANTENNA_FROM)_ant
 ANTENNA_THREADS = $(NUM_CORES)
-ANTENNA_ROUNDS ?= 3
+ANTENNA_ROUNDS ?= 5
 ANTENNA_GUARD_LENGTH ?=
 ANTENNA_KEEP_GUIDES ?= 1
 # macro inputs within this margin (%) of the limit are repaired too, since the
 # kit's deck counts the SRAMs' own wiring that check_antennas doesn't
 ANTENNA_MACRO_MARGIN ?= 45
-# other gates within this margin (%) of the limit are repaired too when it is
-# set; empty, as in release 1.1's release run, only violating cell inputs are
-ANTENNA_CELL_MARGIN ?=
+# other gates within this margin (%) of the limit are repaired too, since the
+# kit's deck read one gate of the top's strip at 201.8 where check_antennas
+# read it under 200 (release 1.1's release run of commit 97dde3e)
+ANTENNA_CELL_MARGIN ?= 10
+# guard diodes at cell inputs within this margin (%) on nets that a round
+# routes again, so that no later round's reroute takes them over the limit
+ANTENNA_GUARD_MARGIN ?= 25
+# a margin or guard diode whose net's reroute comes out more than twice as
+# long and at least this many um longer is taken out again, and the net is
+# routed on its old guides (run of commit f661891: two reset nets 4 to 5
+# times longer, which broke sign-off's slew and recovery)
+ANTENNA_DETOUR_LENGTH ?= 500
+# the driver of a rerouted net whose slew or capacitance stands over its
+# limit less this margin (%), on sign-off's extraction, is sized up (run
+# antd: two SRAM address inputs at 0.7214 and 0.6213 ns against 0.5952)
+ANTENNA_ELECTRICAL_MARGIN ?= 5
 ANTENNA_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(ANTENNA_TO)
-ANTENNA_SCRIPT ?= flow/beryl_rcmc/antenna_repair.tcl
-# read by the development stage alone (antenna-repair-top-guard)
-ANTENNA_GUARD_MARGIN ?=
-ANTENNA_DETOUR_LENGTH ?=
+ANTENNA_SCRIPT = flow/beryl_rcmc/antenna_repair.tcl
 
 .PHONY: antenna-repair-top
 antenna-repair-top:
@@ -46,7 +56,7 @@ antenna-repair-top:
 	  ANTENNA_DESIGN=$(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(ANTENNA_FROM)/6_final.odb \
 	  ANTENNA_PARASITICS=$(ECO_SIGNOFF)/$(ANTENNA_FROM)/beryl_rcmc/parasitics ANTENNA_RESULTS=$(ANTENNA_RESULTS) \
 	  ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_GUARD_LENGTH=$(ANTENNA_GUARD_LENGTH) ANTENNA_KEEP_GUIDES=$(ANTENNA_KEEP_GUIDES) ANTENNA_MACRO_MARGIN=$(ANTENNA_MACRO_MARGIN) ANTENNA_CELL_MARGIN=$(ANTENNA_CELL_MARGIN) \
-	  ANTENNA_GUARD_MARGIN=$(ANTENNA_GUARD_MARGIN) ANTENNA_DETOUR_LENGTH=$(ANTENNA_DETOUR_LENGTH) \
+	  ANTENNA_GUARD_MARGIN=$(ANTENNA_GUARD_MARGIN) ANTENNA_DETOUR_LENGTH=$(ANTENNA_DETOUR_LENGTH) ANTENNA_ELECTRICAL_MARGIN=$(ANTENNA_ELECTRICAL_MARGIN) ANTENNA_OPENROAD=$(OPENROAD) \
 	  $(OPENROAD) -exit -no_init -threads $(ANTENNA_THREADS) $(ANTENNA_SCRIPT)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ANTENNA_RESULTS)/
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ANTENNA_TO) NUM_CORES=$(NUM_CORES) \
@@ -106,14 +116,3 @@ round-figures:
 	$(OPENROAD) -python -exit -no_init -threads 2 scripts/round_figures.py \
 	  $(foreach v,$(VARIANT) $(PARTITION_ECO1_VARIANT) $(PARTITION_RELEASE_VARIANT),rcmc_partition/$(v)=$(ROUND_RESULTS)/rcmc_partition/$(v)/6_final.odb) \
 	  $(foreach v,$(VARIANT) $(VARIANT)_eco $(VARIANT)_eco2 $(TOP_RELEASE_VARIANT),beryl_rcmc/$(v)=$(ROUND_RESULTS)/beryl_rcmc/$(v)/6_final.odb)
-
-# Development antenna stage, not the release's: the release's rounds with a
-# 10% margin at cell inputs, guard diodes within 25% of the limit on nets that
-# each round routes again, up to five rounds, and a margin or guard diode
-# taken out again where its net's reroute comes out more than twice as long
-# and 500 um longer (flow/beryl_rcmc/antenna_repair_guard.tcl), into
-# ANTENNA_FROM's variant with the suffix _antd
-.PHONY: antenna-repair-top-guard
-antenna-repair-top-guard:
-	$(MAKE) --no-print-directory antenna-repair-top ANTENNA_SCRIPT=flow/beryl_rcmc/antenna_repair_guard.tcl \
-	  ANTENNA_TO=$(ANTENNA_FROM)_antd ANTENNA_ROUNDS=5 ANTENNA_CELL_MARGIN=10 ANTENNA_GUARD_MARGIN=25 ANTENNA_DETOUR_LENGTH=500

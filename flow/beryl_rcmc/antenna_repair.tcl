@@ -1,5 +1,15 @@
+# The top's antenna stage (make antenna-repair-top): a diode beside each gate
+# that breaks the rule, and besides, a margin at cell inputs
+# (ANTENNA_CELL_MARGIN) and at SRAM inputs (ANTENNA_MACRO_MARGIN), guard
+# diodes at the gates near the limit on nets that each round routes again
+# (ANTENNA_GUARD_MARGIN), up to ANTENNA_ROUNDS rounds, precaution diodes taken
+# out again where their net's reroute makes a long detour
+# (ANTENNA_DETOUR_LENGTH), and the driver of a rerouted net sized up where the
+# net's slew or capacitance comes out over its limit
+# (ANTENNA_ELECTRICAL_MARGIN).
 source $::env(FLOW_SETTINGS)
-source [file join [file dirname [info script]] .. lib.tcl]
+set ::script_dir [file dirname [info script]]
+source [file join $::script_dir .. lib.tcl]
 
 # both corners, with sign-off's parasitics
 define_corners slow fast
@@ -43,7 +53,8 @@ proc find_named {kind name} {
   return $found
 }
 
-# each violating pin as {net instance pin}, from check_antennas' report
+# each violating pin as {net instance pin}, from check_antennas' report; the
+# pins that break the limit itself are kept in ::over_limit as well
 proc violating_pins {report} {
   check_antennas -report_file $report
   set pins {}
@@ -60,6 +71,8 @@ proc violating_pins {report} {
     }
   }
   close $file
+  set ::over_limit [lsort -unique $pins]
+  set ::verbose_report ""
   if {[info exists ::env(ANTENNA_MACRO_MARGIN)] && $::env(ANTENNA_MACRO_MARGIN) ne ""} {
     set cell_margin ""
     if {[info exists ::env(ANTENNA_CELL_MARGIN)]} {
@@ -79,11 +92,21 @@ proc violating_pins {report} {
 # ANTENNA_CELL_MARGIN each other gate within that margin: on release 1.1's
 # release run the kit's deck read one gate of the top's strip at 201.8,
 # where check_antennas read it under 200, and the partition's ECO already
-# protects its own cells within 10%.
+# protects its own cells within 10%. A pin within its margin that already has
+# a diode beside it starts no round of its own (see repairable below).
 proc macro_pins_over_margin {report margin {cell_margin ""}} {
   check_antennas -verbose -report_file $report
+  set ::verbose_report $report
+  set pins [pins_within_margin $report $margin $cell_margin]
+  utl::info FLW 959 "[llength $pins] input pins within their margin of the antenna limit ($margin% at macros, [expr {$cell_margin eq "" ? "none" : "$cell_margin%"}] at cells)"
+  return $pins
+}
+
+# each input pin of a verbose check_antennas report whose cumulative ratio
+# stands within its margin (%) of its limit, as {net instance pin}: margin at
+# macros, cell_margin at other cells; an empty margin leaves that kind out
+proc pins_within_margin {report margin cell_margin} {
   set pins {}
-  set macro 0
   set pin_margin ""
   set ratio ""
   set file [open $report]
@@ -111,9 +134,7 @@ proc macro_pins_over_margin {report margin {cell_margin ""}} {
     }
   }
   close $file
-  set pins [lsort -unique $pins]
-  utl::info FLW 959 "[llength $pins] input pins within their margin of the antenna limit ($margin% at macros, [expr {$cell_margin eq "" ? "none" : "$cell_margin%"}] at cells)"
-  return $pins
+  return [lsort -unique $pins]
 }
 
 proc wire_length {net} {
@@ -249,16 +270,211 @@ proc add_diode {net iterm name} {
 # 150 um, 1,335 such diodes left the incremental global route congested and
 # the detailed route at 60,230 markers after its first pass.
 set guard_length [expr {[info exists ::env(ANTENNA_GUARD_LENGTH)] ? $::env(ANTENNA_GUARD_LENGTH) : ""}]
+
+# Every round also routes again the nets on ports and partition pins, about
+# 2,400 of them, so that a gate on one of them that stood just under the limit
+# can break it after the round's reroute, where no round is left to mend it:
+# with a 10% margin at cell inputs and three rounds, round 3 left a gate of the
+# top's strip over the limit (the kit's deck made stricter read it at 247.4),
+# and release 1.1's release run left the strip's one gate at 201.8 in that
+# deck. With ANTENNA_GUARD_MARGIN (in %), each cell input on a net that the
+# round routes again, whose cumulative ratio stands within that margin of its
+# limit, gets a diode in that round, so that no later reroute of its net can
+# take it over the limit.
+set guard_margin [expr {[info exists ::env(ANTENNA_GUARD_MARGIN)] ? $::env(ANTENNA_GUARD_MARGIN) : ""}]
 set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 3}]
 set report $::env(ANTENNA_RESULTS)/antenna_repair.rpt
 set diode_count 0
+set diodes_added 0
+
+# A precaution diode (at a cell input under the limit, within the cell or
+# guard margin) whose net comes out of the round's reroute more than twice as
+# long (ANTENNA_DETOUR_FACTOR) and at least ANTENNA_DETOUR_LENGTH um longer
+# is taken out again, and the net is routed once more on its guides from
+# before the round, as it was;
+# its gates get no precaution diode in a later round. In the run of commit
+# f661891 two reset nets with margin diodes came out 4 to 5 times longer on
+# new guides from the incremental global route and broke sign-off.
+set detour_length [expr {[info exists ::env(ANTENNA_DETOUR_LENGTH)] ? $::env(ANTENNA_DETOUR_LENGTH) : ""}]
+set detour_factor [expr {[info exists ::env(ANTENNA_DETOUR_FACTOR)] && $::env(ANTENNA_DETOUR_FACTOR) ne "" ? $::env(ANTENNA_DETOUR_FACTOR) : 2}]
+set ::no_precaution [dict create]
+
+proc restore_net_guides {saved net} {
+  set name [$net getName]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  if {![dict exists $saved $name]} {
+    return 0
+  }
+  foreach entry [dict get $saved $name] {
+    lassign $entry layer via_layer xl yl xh yh congested jumper term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $xl $yl $xh $yh] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+  return 1
+}
+
+# the pins that a round can mend: every pin over the limit, and each pin
+# within its margin that has no diode beside it yet
+proc repairable {pins} {
+  set kept {}
+  foreach violation $pins {
+    lassign $violation net_name inst_name pin_name
+    if {[lsearch -exact $::over_limit $violation] < 0} {
+      if {[dict exists $::no_precaution $net_name]} {
+        continue
+      }
+      set net [find_named Net $net_name]
+      set inst [find_named Inst $inst_name]
+      if {$net eq "NULL" || $inst eq "NULL" || [has_diode_near $net [pin_place [$inst findITerm $pin_name]]]} {
+        continue
+      }
+    }
+    lappend kept $violation
+  }
+  return $kept
+}
+
+# Sign-off's slew and capacitance limits on the nets that the stage routes
+# again. In a run of this stage without this step on the third attempt's
+# database (run antd), two SRAM address nets that took a diode for the
+# margin at SRAM inputs came out 200 to 250 um longer, and their
+# sg13g2_buf_2 drivers left 0.7214 and 0.6213 ns at the parameter SRAM's
+# inputs, over its 0.5952 ns. After each round's route the stage extracts as
+# sign-off does: the kit's rules (RCX_RULES), sign-off's resistance on each
+# via cut (as in parasitics.tcl), and capacitance 1.12 times nominal at the
+# slow corner and 0.88 times at the fast. On run antd's database this gave
+# sign-off's two slews and its setup slack (+0.0674 ns) to four digits. Each
+# pin whose slew or capacitance at the slow corner stands over its limit less
+# ANTENNA_ELECTRICAL_MARGIN (%), on a net that the stage has routed again,
+# gets its net's driver sized up one step (sg13g2_buf_2 to sg13g2_buf_4, say)
+# in the next round, as does the driver of any pin over the limit itself; the
+# round routes the driver's nets again, and another round is run for it if
+# the antenna repair needs none.
+set electrical_margin [expr {[info exists ::env(ANTENNA_ELECTRICAL_MARGIN)] && $::env(ANTENNA_ELECTRICAL_MARGIN) ne "" ? $::env(ANTENNA_ELECTRICAL_MARGIN) : ""}]
+
+# sign-off's extraction of the stage's database as it stands (or of design)
+# into both corners, each written to tag_corner.spef by extract_rc.tcl in a
+# session of its own, which leaves this session's wires as they are
+proc extract_corners {tag {design ""}} {
+  set written 0
+  if {$design eq ""} {
+    set design $::env(ANTENNA_RESULTS)/${tag}.odb
+    write_db $design
+    set written 1
+  }
+  set openroad [expr {[info exists ::env(ANTENNA_OPENROAD)] && $::env(ANTENNA_OPENROAD) ne "" ? $::env(ANTENNA_OPENROAD) : "openroad"}]
+  set prefix $::env(ANTENNA_RESULTS)/$tag
+  exec env EXTRACT_DESIGN=$design EXTRACT_RULES=$::env(RCX_RULES) EXTRACT_PREFIX=$prefix \
+    $openroad -exit -no_init -threads 1 [file join $::script_dir extract_rc.tcl] > ${prefix}_extract.log 2>@1
+  if {$written} {
+    file delete $design
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# each pin whose slew or capacitance at the slow corner stands over its limit
+# less margin (%), as {kind pin limit value}, from the worst 1,000 by slack
+proc electrical_pins {margin} {
+  set report $::env(ANTENNA_RESULTS)/electrical.rpt
+  report_check_types -max_slew -max_capacitance -scenes slow -max_count 1000 -digits 4 -no_line_splits > $report
+  set pins {}
+  set kind ""
+  set parsed 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin limit value slack]} {
+      if {$kind eq ""} {
+        utl::error FLW 976 "electrical report line before its section: $line"
+      }
+      incr parsed
+      if {$value > $limit * (1.0 - $margin / 100.0)} {
+        lappend pins [list $kind $pin $limit $value]
+      }
+    }
+  }
+  close $file
+  if {!$parsed} {
+    utl::error FLW 976 "no pin read from $report"
+  }
+  return $pins
+}
+
+# the next larger drive of a master's function (sg13g2_buf_2 to sg13g2_buf_4),
+# or NULL
+proc larger_master {master} {
+  if {[$master isBlock] || ![regexp {^(.*)_([0-9]+)$} [$master getName] -> base size]} {
+    return NULL
+  }
+  set best NULL
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" [$other getName] -> other_size] && $other_size > $size
+          && [llength [get_lib_cells -quiet [$other getName]]]
+          && ($best eq "NULL" || $other_size < $best_size)} {
+        set best $other
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+
+# the instances whose drive to size up: the driver of each pin's net, for the
+# pins within the margin on nets that the stage has routed again and the pins
+# over the limit on any net; sta names
+# the pins, since the database's names escape brackets that sta's don't
+proc electrical_drivers {margin} {
+  set drivers {}
+  foreach entry [electrical_pins $margin] {
+    lassign $entry kind pin_name limit value
+    if {[string first / $pin_name] >= 0} {
+      set found [sta::find_pin $pin_name]
+      set term [expr {$found eq "NULL" ? "NULL" : [sta::sta_to_db_pin $found]}]
+    } else {
+      set term [[ord::get_db_block] findBTerm $pin_name]
+      if {$term eq "NULL"} {
+        set term [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $pin_name]]
+      }
+    }
+    if {$term eq "NULL" || $term eq "" || [$term getNet] eq "NULL"} {
+      utl::error FLW 976 "electrical report pin $pin_name not found"
+    }
+    set net [$term getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    set what [format "%s %s %.4f (limit %.4f) on %s" $kind $pin_name $value $limit [$net getName]]
+    if {![dict exists $::rerouted [$net getName]] && $value <= $limit} {
+      utl::warn FLW 977 "$what, within the margin on a net that the stage did not route again, is left"
+    } elseif {$driver eq "NULL" || [larger_master [$driver getMaster]] eq "NULL"} {
+      utl::warn FLW 978 "$what has no driver to size up"
+    } else {
+      utl::info FLW 979 "$what: its driver [$driver getName] ([[$driver getMaster] getName]) is sized up"
+      lappend drivers $driver
+    }
+  }
+  return [lsort -unique $drivers]
+}
+set ::rerouted [dict create]
+set ::electrical_drivers {}
 
 remove_fillers
-set violations [violating_pins $::env(ANTENNA_RESULTS)/antenna_before.rpt]
-utl::info FLW 951 "[llength $violations] violating pins on [llength [lsort -unique [lsearch -all -inline -index 0 -subindices $violations *]]] nets before repair"
+set violations [repairable [violating_pins $::env(ANTENNA_RESULTS)/antenna_before.rpt]]
+utl::info FLW 951 "[llength $violations] violating pins on [llength [lsort -unique [lsearch -all -inline -index 0 -subindices $violations *]]] nets before repair, [llength $::over_limit] of them over the limit"
 
 set keep_guides [expr {[info exists ::env(ANTENNA_KEEP_GUIDES)] && $::env(ANTENNA_KEEP_GUIDES) eq "1"}]
-for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
+for {set round 1} {$round <= $rounds && ([llength $violations] || [llength $::electrical_drivers])} {incr round} {
   set round_start [clock seconds]
   set block [ord::get_db_block]
   if {$keep_guides} {
@@ -270,21 +486,93 @@ for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
   # a diode beside each violating pin
   set added {}
   set new [dict create]
+  set must_nets [dict create]
   set touched [dict create]
+  set precaution [dict create]
   foreach violation $violations {
     lassign $violation net_name inst_name pin_name
     set net [find_named Net $net_name]
-    set iterm [[find_named Inst $inst_name] findITerm $pin_name]
+    set inst [find_named Inst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set must [expr {[lsearch -exact $::over_limit $violation] >= 0 || [[$inst getMaster] isBlock]}]
+    if {!$must && [dict exists $::no_precaution $net_name]} {
+      continue
+    }
     dict set touched $net_name $net
     if {[has_diode_near $net [pin_place $iterm]]} {
       continue
     }
+    set diode_count [free_index antenna_diode_ $diode_count]
     set inst [add_diode $net $iterm antenna_diode_$diode_count]
     lappend added $inst
     dict set new [$inst getName] 1
     incr diode_count
+    if {!$must} {
+      dict lappend precaution $net_name $inst
+    } else {
+      dict set must_nets $net_name 1
+    }
   }
   set repaired [llength $added]
+
+  # drivers sized up for the last round's slew and capacitance; they move
+  # with the new diodes, and their nets are routed again
+  set resized 0
+  set resized_nets [dict create]
+  foreach inst $::electrical_drivers {
+    set inst_name [$inst getName]
+    set larger [larger_master [$inst getMaster]]
+    set from [[$inst getMaster] getName]
+    if {![$inst swapMaster $larger]} {
+      utl::error FLW 980 "$inst_name could not take [$larger getName]"
+    }
+    utl::info FLW 981 "round $round: $inst_name sized up from $from to [$larger getName]"
+    dict set new [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set resized_nets [$net getName] $net
+      }
+    }
+    incr resized
+  }
+
+  # guard diodes at the gates near the limit on nets that this round routes again
+  if {$guard_margin ne ""} {
+    if {$::verbose_report eq ""} {
+      set ::verbose_report $::env(ANTENNA_RESULTS)/antenna_guard_$round.rpt
+      check_antennas -verbose -report_file $::verbose_report
+    }
+    foreach candidate [pins_within_margin $::verbose_report "" $guard_margin] {
+      lassign $candidate net_name inst_name pin_name
+      set net [find_named Net $net_name]
+      set inst [find_named Inst $inst_name]
+      if {$net eq "NULL" || $inst eq "NULL"} {
+        utl::error FLW 973 "guard candidate $net_name $inst_name/$pin_name not found"
+      }
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {![dict exists $touched $net_name] && ![on_edge_pin $net]} {
+        continue
+      }
+      if {[dict exists $::no_precaution $net_name]} {
+        continue
+      }
+      set iterm [$inst findITerm $pin_name]
+      if {[has_diode_near $net [pin_place $iterm]]} {
+        continue
+      }
+      set diode_count [free_index antenna_diode_ $diode_count]
+      set diode [add_diode $net $iterm antenna_diode_$diode_count]
+      lappend added $diode
+      dict set new [$diode getName] 1
+      incr diode_count
+      dict set touched $net_name $net
+      dict lappend precaution $net_name $diode
+    }
+  }
+  set guarded [expr {[llength $added] - $repaired}]
 
   # guard diodes on the long nets that this round routes again
   set kept [dict create]
@@ -310,6 +598,7 @@ for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
       if {[has_diode_near $net [pin_place $iterm]]} {
         continue
       }
+      set diode_count [free_index antenna_diode_ $diode_count]
       set inst [add_diode $net $iterm antenna_diode_$diode_count]
       lappend added $inst
       dict set new [$inst getName] 1
@@ -318,7 +607,16 @@ for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
       dict unset kept $name
     }
   }
-  utl::info FLW 952 "round $round: [llength $added] diodes, [expr {[llength $added] - $repaired}] of them on long rerouted nets"
+  # a sized-up driver's nets are routed again on their guides from before the
+  # round, as the nets on ports and macro pins are, unless the round repairs
+  # them, so that no new guide takes them on a detour
+  dict for {name net} $resized_nets {
+    if {![dict exists $touched $name]} {
+      dict set kept $name $net
+    }
+  }
+  incr diodes_added [llength $added]
+  utl::info FLW 952 "round $round: [llength $added] diodes, $guarded of them guards within $guard_margin% on rerouted nets, [expr {[llength $added] - $repaired - $guarded}] on long rerouted nets, $resized drivers sized up"
 
   # only the new diodes move
   set locked {}
@@ -352,6 +650,10 @@ for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
   }
   utl::info FLW 953 "round $round: farthest diode [format %.1f [microns $worst]] um from its nearest gate"
 
+  set length_before [dict create]
+  dict for {name net} $touched {
+    dict set length_before $name [wire_length $net]
+  }
   destroy_wires $touched
   global_route -end_incremental
   utl::info FLW 957 "round $round: global route done after [elapsed $round_start]"
@@ -366,20 +668,60 @@ for {set round 1} {$round <= $rounds && [llength $violations]} {incr round} {
   utl::info FLW 954 "round $round: [dict size $touched] repaired nets and [dict size $kept] nets on ports and macro pins routed again"
   detailed_route -output_drc $::env(ANTENNA_RESULTS)/antenna_route_drc_$round.rpt -verbose 1
 
-  set violations [violating_pins $report]
-  utl::info FLW 955 "round $round: [llength $violations] violating pins left, after [elapsed $round_start]"
+  if {$detour_length ne "" && $keep_guides} {
+    set detoured [dict create]
+    dict for {name diodes} $precaution {
+      if {[dict exists $must_nets $name]} {
+        continue
+      }
+      set net [dict get $touched $name]
+      set before [dict get $length_before $name]
+      set after [wire_length $net]
+      if {$after > $detour_factor * $before && $after - $before >= $detour_length} {
+        utl::info FLW 974 [format "round %d: %s came out %.1f um long, %.1f um before; its %d precaution diodes are taken out" $round $name $after $before [llength $diodes]]
+        foreach diode $diodes {
+          incr diodes_added -1
+          odb::dbInst_destroy $diode
+        }
+        dict set detoured $name $net
+        dict set ::no_precaution $name 1
+      }
+    }
+    if {[dict size $detoured]} {
+      destroy_wires $detoured
+      dict for {name net} $detoured {
+        restore_net_guides $saved_guides $net
+      }
+      detailed_route -output_drc $::env(ANTENNA_RESULTS)/antenna_route_drc_${round}_detour.rpt -verbose 1
+      dict for {name net} $detoured {
+        utl::info FLW 975 [format "round %d: %s routed again on its old guides, %.1f um" $round $name [wire_length $net]]
+      }
+    }
+  }
+
+  dict for {name net} $touched {
+    dict set ::rerouted $name 1
+  }
+  dict for {name net} $kept {
+    dict set ::rerouted $name 1
+  }
+  if {$electrical_margin ne ""} {
+    extract_corners electrical
+    set ::electrical_drivers [electrical_drivers $electrical_margin]
+    slacks "round $round, sign-off's extraction"
+  }
+
+  set violations [repairable [violating_pins $report]]
+  utl::info FLW 955 "round $round: [llength $violations] violating pins left, [llength $::over_limit] of them over the limit, [llength $::electrical_drivers] drivers to size up, after [elapsed $round_start]"
 }
-utl::info FLW 956 "$diode_count diodes added, [llength $violations] violating pins left, after [elapsed $stage_start]"
+utl::info FLW 956 "$diodes_added diodes added, [llength $violations] violating pins left, [llength $::over_limit] of them over the limit, [llength $::electrical_drivers] drivers left to size up, after [elapsed $stage_start]"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(ANTENNA_RESULTS)/6_1_fill.odb
 write_sdc $::env(ANTENNA_RESULTS)/6_1_fill.sdc
 
-# timing on the flow's own extraction, which has one set of rules for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ANTENNA_RESULTS)/antenna_repair.spef
-read_spef -corner slow $::env(ANTENNA_RESULTS)/antenna_repair.spef
-read_spef -corner fast $::env(ANTENNA_RESULTS)/antenna_repair.spef
-slacks "after, flow extraction"
+# timing and electrical limits on sign-off's extraction
+extract_corners antenna_repair $::env(ANTENNA_RESULTS)/6_1_fill.odb
+slacks "after, sign-off's extraction"
+report_check_types -max_slew -max_capacitance -violators -scenes slow -digits 4 -no_line_splits

@@ -141,7 +141,6 @@ The test command is `make ci`, which `.ci/run` calls on every landing: the model
 | `make flow-all` | both levels from RTL to GDS and views: the partition's flow variant, its two ECO rounds (`VARIANT_eco`, then `VARIANT_eco2`, the partition's release, whose views the top reads), the top, its two ECO rounds and its antenna stage (`VARIANT_eco2_ant`, the top's release) |
 | `make eco-round-partition`, `make eco-round-top` | one ECO round with sign-off's parasitics, from variant `ECO_FROM` to `ECO_TO`; when its repair changes a net it routes again the nets it touches and those on ports and macro pins (`ECO_REROUTE=all` routes every net again), and when it changes none it keeps the routing; the top's detailed router stops after 16 passes |
 | `make top-release` | the top's two ECO rounds on its routed variant, into variant `VARIANT_eco2`, then the antenna stage (`make antenna-repair-top`, on the flow's 11 threads) into `VARIANT_eco2_ant`, the top's release |
-| `make antenna-repair-top-guard` | development antenna stage, not the release's: from `ANTENNA_FROM` (the top's `VARIANT_eco2`) into its variant with the suffix `_antd`, with a 10% margin at cell inputs, guard diodes within 25% of the limit on rerouted nets, up to five rounds, and a margin or guard diode taken back out where its net's reroute makes a long detour (`runs/release_1_1.rst`) |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` at each level on its release (the partition's beside the top's flow, with the BIST power runs for the current-density check), and the project's own checks; every step runs, and the target fails at the end if any step failed; `SIGNOFF_RECORD=1` renews the record (`runs/signoff.csv`) from both runs |
 | `make signoff-partition`, `make signoff-top` | the whole sign-off run of one level's release (`SIGNOFF_VARIANT` names another variant) |
 | `make own-checks` | floorplan, SRAM-reset, scan shift, reset, flat timing (four modes at two corners), current density and the strict antenna deck on the sign-off runs' results |
@@ -150,7 +149,7 @@ The test command is `make ci`, which `.ci/run` calls on every landing: the model
 | `make check-booth-sum` | the Booth digits and carry-save sums against exact arithmetic, in the design's three uses |
 | `make handoff` | GDS, LEF with antenna values, Liberty by corner written a corner a session, netlists, SPEF by corner and SDC by mode of both levels in `build/handoff/`, with the LEF-against-GDS check and the views' arcs against routed timing |
 | `make ir-em` | drop and current density per rail and layer at 1.25 times the workload and under memory BIST, in `build/handoff/ir_em/` (after `make signoff`, which writes the sign-off and BIST runs that it reads) |
-| `make antenna-repair-top` | the antenna stage alone, from `ANTENNA_FROM` (default `VARIANT_eco2`) into `ANTENNA_TO`, on the flow's thread count; SRAM inputs within `ANTENNA_MACRO_MARGIN` (45%) of the limit count as failing |
+| `make antenna-repair-top` | the antenna stage alone, from `ANTENNA_FROM` (default `VARIANT_eco2`) into `ANTENNA_TO`, on the flow's thread count, up to `ANTENNA_ROUNDS` (5) rounds: SRAM inputs within `ANTENNA_MACRO_MARGIN` (45%) of the limit and other gates within `ANTENNA_CELL_MARGIN` (10%) count as failing, gates within `ANTENNA_GUARD_MARGIN` (25%) on rerouted nets get guard diodes, a margin or guard diode whose net's reroute detours by `ANTENNA_DETOUR_LENGTH` (500 um) and twice its length is taken back out, and the driver of a rerouted net within `ANTENNA_ELECTRICAL_MARGIN` (5%) of its slew or capacitance limit on sign-off's extraction is sized up (`flow/beryl_rcmc/antenna_repair.tcl`, `runs/release_1_1.rst`) |
 | `make fit-wire-capacitance` | the wire capacitance per layer fitted to sign-off's extraction of each release |
 | `make pictures-partition`, `make pictures-top`, `make cell-count` | the layout pictures in `runs/images/` and the cell count by class |
 | `make eco-top-grid VARIANT=v` | the top's channel straps added to variant v's final database, into variant v_grid |
