@@ -204,4 +204,4 @@ The plan was reviewed against the statement of work before design work began, by
      - serious
      - An antenna diode under each of the partition's 282 inputs, antenna values (gate, diffusion and partial metal areas) in the partition's abstract, a diode beside every SRAM input that ``check_antennas`` reads within 45% of its limit and every other gate within 10%, in the partition's ECO round, and beside the top's SRAM inputs within 45% in its antenna stage, and the strict deck held to the kit's 200 (``runs/input_diodes.rst``).
      - ``make check-top-antenna`` on the top's released GDS (and its bad case), ``make antenna-probe-cases``
-     - partly closed: release 1.1's release run (commit 97dde3e, both levels SIGNOFF PASS, ``runs/release_1_1.rst``) leaves no strict-deck marker at a gate inside a partition, against 25 gates over 200 in release 1.0; the deck still finds 10 markers over 200, worst 201.8, at one hold delay cell of the top's strip (``hold15533``, net ``smp_data[68]``), which ``check_antennas`` reads under 200, after three attempts in the top's antenna stage (the third, with margin and guard diodes, left no marker but failed sign-off on two rerouted reset nets). The probe on release 1.0's top shows ``check_antennas`` flagging none of the edge gates with 1.0's abstract, 4 of the 5 over 220 with their antenna values, and none once each input has a diode
+     - closed: release 1.1's release run (commit 4d5eaba, both levels SIGNOFF PASS, ``runs/release_1_1.rst``) leaves no strict-deck marker over 200 on the top's GDS (release 1.0: 268 markers over 200 on 27 gates, 25 of them inside the partitions). It took four attempts in the top's antenna stage: the release run of commit 97dde3e had left 10 markers, worst 201.8, at one hold delay cell of the top's strip that ``check_antennas`` reads under 200, and the fourth attempt adds margin and guard diodes, takes a precaution diode back out where its net's reroute detours, and sizes up the driver of a rerouted net that comes near its slew limit on sign-off's extraction. The probe on release 1.0's top shows ``check_antennas`` flagging none of the edge gates with 1.0's abstract, 4 of the 5 over 220 with their antenna values, and none once each input has a diode

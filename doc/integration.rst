@@ -241,7 +241,7 @@ Each level's Liberty view was compared, port by port, with that level's own rout
 Known limitations
 -----------------
 
-Release 1.1 (commit 97dde3e) gives SIGNOFF PASS at both levels on the databases of one ``make signoff`` from a clean checkout of that commit (run record "Release 1.1 runs", section "Release run of commit 97dde3e"): the partition's release ``base_eco2`` and the top's ``base_eco2_ant``. The hand-off views and the IR and EM reports come from that run's databases. Release 1.0 (commit 31d6375) gave SIGNOFF PASS at both levels in one ``make signoff`` from a clean checkout (run record "Release 1.0 from a clean checkout"). The block still misses the targets below, which the project's own checks measure; each stands in the pending list of the sign-off configuration or in the project's own checks. Top-level timing figures rest on the partitions' abstract views and are estimates, and the project's flat timing of both levels passes at both corners in all four modes.
+Release 1.1 (commit 4d5eaba) gives SIGNOFF PASS at both levels on the databases of one ``make signoff`` from a clean checkout of that commit (run record "Release 1.1 runs", section "Release run of commit 4d5eaba"): the partition's release ``base_eco2`` and the top's ``base_eco2_ant``. The kit's antenna deck made stricter and held to the kit's limit of 200 (``make check-top-antenna``) finds no marker on the top's released GDS, which holds the four partitions. The hand-off views and the IR and EM reports come from that run's databases. Release 1.0 (commit 31d6375) gave SIGNOFF PASS at both levels in one ``make signoff`` from a clean checkout (run record "Release 1.0 from a clean checkout"). The block still misses the targets below, which the project's own checks measure; each stands in the pending list of the sign-off configuration or in the project's own checks. Top-level timing figures rest on the partitions' abstract views and are estimates, and the project's flat timing of both levels passes at both corners in all four modes.
 
 .. list-table::
    :header-rows: 1
@@ -249,9 +249,6 @@ Release 1.1 (commit 97dde3e) gives SIGNOFF PASS at both levels on the databases 
    * - Level
      - Item
      - State
-   * - ``beryl_rcmc``
-     - Antennas, kit's deck made stricter
-     - Sign-off's antenna check passes at both levels. The kit's antenna deck made stricter and held to the limit of 200 (``make check-top-antenna``) finds 10 markers over 200, worst 201.8, all on one gate: the input of the hold delay cell ``hold15533`` on the net ``smp_data[68]``, which a register of the strip (``u_strip2``) drives, in the top's strip, which ``check_antennas`` reads under 200; three attempts at it in the top's antenna stage are in the run record, the third of which cleared the deck but failed sign-off. No marker lies at a gate inside a partition: each partition input has a diode beside its pin and the abstract carries the pins' antenna areas, so the top's ``check_antennas`` counts the gates behind them (release 1.0: 72 markers over 220 at 8 gates inside the partitions).
    * - ``beryl_rcmc``
      - Outline
      - 2.16:1 against about 2.5:1, because the lower strips that would meet it did not route globally.

@@ -492,7 +492,7 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0 (sign-off drc passes)
      - 337,849
      - Release 1.1 runs
-   * - release run of commit 97dde3e (``base_eco2_ant``), release 1.1
+   * - release run of commit 97dde3e (``base_eco2_ant``)
      - ``beryl_rcmc``
      - ``make signoff`` from a clean checkout; SIGNOFF PASS; strict deck 10 markers over 200, worst 201.8, one gate of the top's strip
      - +0.099
@@ -501,4 +501,44 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 
      - 0 (sign-off drc passes)
      - 529,600
+     - Release 1.1 runs
+   * - development ``base_eco2_ant2`` (on the release run of commit 97dde3e): fourth attempt's first form, drivers sized up on sign-off's extraction in the stage's own session
+     - ``beryl_rcmc``
+     - antenna stage on 11 threads, report and GDS; strict deck 0 markers; sign-off FAIL on routing (7,425 Metal2 minimum-area faults: the extraction rewrote the routed wires) and drc (one M3.b); electrical and slack pass (func's reports); stopped before its mutants and record
+     - +0.076
+     - 0.00
+     - +0.030
+     - 
+     - 1 (M3.b)
+     - 
+     - Release 1.1 runs
+   * - development ``base_eco2_ant3`` (on the release run of commit 97dde3e): stage of commit 4d5eaba
+     - ``beryl_rcmc``
+     - antenna stage on 11 threads, report and GDS; strict deck 0 markers; SIGNOFF PASS (31 passed)
+     - +0.067
+     - 0.00
+     - +0.030
+     - 
+     - 0 (sign-off drc passes)
+     - 529,730
+     - Release 1.1 runs
+   * - release run of commit 4d5eaba (``base_eco2``)
+     - ``rcmc_partition``
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS; the run of commit 97dde3e repeated
+     - +0.048
+     - 0.00
+     - +0.044
+     - 
+     - 0 (sign-off drc passes)
+     - 337,849
+     - Release 1.1 runs
+   * - release run of commit 4d5eaba (``base_eco2_ant``), release 1.1
+     - ``beryl_rcmc``
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS; strict deck 0 markers
+     - +0.067
+     - 0.00
+     - +0.030
+     - 
+     - 0 (sign-off drc passes)
+     - 529,730
      - Release 1.1 runs

@@ -14,19 +14,19 @@ beryl_rcmc,bench_step_1_50_lost_cycles,14
 beryl_rcmc,bench_step_1_50_period_cycles,2062
 beryl_rcmc,bench_step_2_00_lost_cycles,14
 beryl_rcmc,bench_step_2_00_period_cycles,2062
-beryl_rcmc,cell_area_um2,529600
+beryl_rcmc,cell_area_um2,529730
 beryl_rcmc,core_area_um2,5.67668e+06
 beryl_rcmc,die_area_um2,5.76265e+06
 beryl_rcmc,excepted_endpoints,2940
 beryl_rcmc,exceptions,15
-beryl_rcmc,hold_slack_ns,0.03064
+beryl_rcmc,hold_slack_ns,0.029552
 beryl_rcmc,max_delays_ns,8.695
 beryl_rcmc,period_ns,8.695
-beryl_rcmc,power_mw,183.464
-beryl_rcmc,setup_slack_ns,0.098654
+beryl_rcmc,power_mw,183.461
+beryl_rcmc,setup_slack_ns,0.067461
 beryl_rcmc,synth_cells,12224
 beryl_rcmc,timed_endpoints,45382
-beryl_rcmc,wire_length_um,2.8585e+06
+beryl_rcmc,wire_length_um,2.85901e+06
 rcmc_partition,bench_bist_end_ns,504527
 rcmc_partition,bench_bist_start_ns,366894
 rcmc_partition,bench_cycles,34987

@@ -8,21 +8,21 @@ Release 1.1's top, placed and routed, is `runs/images/beryl_rcmc_base_eco2_ant_p
 
 ## Release 1.1
 
-Release 1.1 protects the partition's inputs against antenna damage and holds the checks to the kit's antenna limit of 200 (`runs/input_diodes.rst`, review row DR-32). It is commit 97dde3e. Its release run is one `make signoff SIGNOFF_RECORD=1` from a clean checkout of that commit with an empty `build/`, flow stages on 11 threads, which ran end to end from 21:40 to 00:16 (2 hours 36 minutes), then `make handoff` and `make ir-em` on its databases (`runs/release_1_1.rst`, "Release run of commit 97dde3e"):
+Release 1.1 protects the partition's inputs against antenna damage and holds the checks to the kit's antenna limit of 200 (`runs/input_diodes.rst`, review row DR-32). It is commit 4d5eaba. Its release run is one `make signoff SIGNOFF_RECORD=1` from a clean checkout of that commit with an empty `build/`, flow stages on 11 threads, which ran end to end from 02:24 to 04:54 (2 hours 30 minutes), then `make handoff` and `make ir-em` on its databases (`runs/release_1_1.rst`, "Release run of commit 4d5eaba"):
 
 | Level | Release variant | Sign-off verdict |
 | --- | --- | --- |
 | `rcmc_partition` | `base_eco2` (flow `base`, two ECO rounds) | **SIGNOFF PASS** (29 passed) |
 | `beryl_rcmc` | `base_eco2_ant` (flow `base`, two ECO rounds, antenna stage) | **SIGNOFF PASS** (30 passed) |
 
-Commit 97dde3e's flow is that of commit 1264415, whose release run gave the same sign-off figures and pictures (`runs/release_1_1.rst`); its top antenna stage is 1.1's, after a third attempt at the strict deck with margin and guard diodes failed sign-off (below). Main's later commits add a development antenna stage beside the release's (`make antenna-repair-top-guard`, not part of `make signoff`) and the records.
+Commit 4d5eaba's top antenna stage is the fourth attempt at the strict deck (`runs/release_1_1.rst`, "Fourth attempt"); the stages before it are those of commit 97dde3e, whose release run they repeat to the byte (the partition's release and the top's ECO rounds). The commits after 4d5eaba add the records.
 
 The bars of release 1.1:
 
 | Bar | Result | Run |
 | --- | --- | --- |
 | SIGNOFF PASS at both levels | both pass (above) | release run |
-| Strict antenna deck on the top's GDS: no marker over 200 | **missed after three attempts**, best figure on a signed-off layout **201.8**: 10 markers over 200, all on one gate, the input of the hold delay cell `hold15533` on the net `smp_data[68]`, which a register of the strip (`u_strip2`) drives, in the top's strip; `check_antennas` reads it under 200, so the antenna stage leaves it (release 1.0: 72 markers over 220, worst 289.0). Attempts: (1) the antenna stage as released; (2) a 10% margin at cell inputs, three rounds: worst 247.4, a new gate that the last round's reroute put over the limit; (3) the 10% margin, guard diodes within 25% on every net that a round routes again, up to five rounds (commit f661891): **0 markers**, but the top failed sign-off, because two reset nets with margin diodes came out 4 to 5 times longer on new global-route guides (slew 3.898 ns against 2.507, recovery -1.330 ns); with the repaired nets kept on their old guides (commit 04ab84e), the new diodes did not protect their gates (6 pins over the limit after each of three rounds) | `make check-top-antenna`, release run; attempts in `runs/release_1_1.rst` |
+| Strict antenna deck on the top's GDS: no marker over 200 | **met: 0 markers** (release 1.0: 72 markers over 220, worst 289.0; 268 over 200). Four attempts in the top's antenna stage: (1) the stage as in commit 97dde3e: 10 markers, worst 201.8, on one gate of the top's strip that `check_antennas` reads under 200; (2) a 10% margin at cell inputs: worst 247.4; (3) the margin, guard diodes within 25% on rerouted nets, up to five rounds (commit f661891): 0 markers, but two reset nets came out 4 to 5 times longer and broke sign-off; (4) commit 4d5eaba: a margin or guard diode taken back out where its net detours, and the driver of a rerouted net within 5% of its slew or capacitance limit on sign-off's extraction sized up (two parameter-SRAM address buffers, `sg13g2_buf_2` to `_4`) | `make check-top-antenna`, release run; attempts in `runs/release_1_1.rst` |
 | Strict deck: no marker at a gate inside a partition | met: none (release 1.0: 25 gates over 200 inside the partitions) | same |
 | Flat timing in four modes at both corners | 8 of 8 runs pass | `make check-flat-timing`, release run |
 | Floorplan check's partition misses down to utilization | met: utilization 49.7% alone; no port register beyond 100 um (worst `tbl_rdata[34]`, 98 um; `fill_done` within) | `make check-floorplan`, release run |
@@ -34,29 +34,30 @@ Targets against results, release run (release 1.0's figures in brackets where th
 | --- | --- | --- |
 | Sustained throughput | at least 1.9 samples per cycle | 1.9864 (both levels' sign-off bench) |
 | Group latency | at most 40 cycles | 28 cycles |
-| Setup after routing, slow corner | no negative slack in any mode | partition **+0.048 ns** (+0.059), top **+0.099 ns** (+0.094) |
-| Hold after routing | no negative slack in any mode | partition **+0.044 ns** (+0.027), top **+0.031 ns** (+0.028) |
-| Clocks | sign-off's clock slew and port skew | both pass; clock slew 106.6 ps (98) and 82.4 ps (89), port skew 0.074 ns (0.081) and 0.234 ns (0.378) |
+| Setup after routing, slow corner | no negative slack in any mode | partition **+0.048 ns** (+0.059), top **+0.067 ns** (+0.094; +0.099 in the release run of commit 97dde3e: one net of the register port's read path, routed again with its diode, carries 5 fF more, `runs/release_1_1.rst`) |
+| Hold after routing | no negative slack in any mode | partition **+0.044 ns** (+0.027), top **+0.030 ns** (+0.028) |
+| Clocks | sign-off's clock slew and port skew | both pass; clock slew 106.6 ps (98) and 82.9 ps (89), port skew 0.074 ns (0.081) and 0.235 ns (0.378) |
 | Static IR drop at the workload's power | 1.0% top, 0.6% partition | partition 0.208% (0.186%), top 0.569% (0.556%) |
-| IR drop and current density at 1.25 times the workload | drop within 2% per rail, density under 70% of the limit | drop summed over both levels 1.03% on VDD and 0.93% on VSS (0.92% and 0.93%); density at most 0.470 of `DCCURRENTDENSITY` (0.549); `make ir-em` on the release run's databases |
-| Cells | about 85,000 placed | 105,988 placed, 78,500 without buffers and ties (105,912 and 78,500); 114,040 final, with 8,159 antenna diodes besides (6,895) |
-| Wire | | partition 1,468,475 um (1,460,949 in 1.1's first release run), top 2,858,502 um |
+| IR drop and current density at 1.25 times the workload | drop within 2% per rail, density under 70% of the limit | drop summed over both levels 1.03% on VDD and 0.93% on VSS (0.92% and 0.93%); density at most 0.471 of `DCCURRENTDENSITY` (0.549); `make ir-em` on the release run's databases |
+| Cells | about 85,000 placed | 105,988 placed, 78,500 without buffers and ties (105,912 and 78,500); 114,040 final, with 8,181 antenna diodes besides (6,895) |
+| Wire | | partition 1,468,475 um (1,460,949 in 1.1's first release run), top 2,859,076 um |
 | Partition outline, utilization | about 1.6:1 at 56% | 862.08 x 1,251.18 um, 1.451:1; utilization **49.7%** (49.4%, missed) |
 | Top outline | about 2.5:1 | 3,528.96 x 1,632.96 um, **2.16:1** (missed) |
-| DRC, LVS, antennas, routing | clean | both levels pass in sign-off |
+| DRC, LVS, antennas, routing | clean | both levels pass in sign-off; the strict deck passes on the top's GDS |
 | Scan shift, reset | every chain shifts, no output unknown | 8 of 8 and 40 of 40 chains; reset and SRAM-reset checks pass |
 
 What changed since release 1.0:
 
 - an antenna diode under each of the partition's 282 inputs, at most 0.24 um along the edge from its pin (`flow/rcmc_partition/port_diodes.tcl`), and each pin's antenna gate, diffusion and partial metal areas in the partition's abstract (`scripts/pin_antenna.py`, `scripts/antenna_lef.py`); on release 1.0's top, `check_antennas` sees no partition pin as a gate over 1.0's abstract, flags 4 of the 5 edge gates that the strict deck puts over 220 once the pins carry their true values, and passes them all once each input has a diode (`make antenna-probe-cases`);
-- antenna protection with a margin under the limit: in the partition's ECO rounds a diode beside every SRAM input that `check_antennas` reads within 45% of the limit and every other gate within 10%, and in the top's antenna stage beside its SRAM inputs within 45%;
+- antenna protection with a margin under the limit: in the partition's ECO rounds a diode beside every SRAM input that `check_antennas` reads within 45% of the limit and every other gate within 10%, and in the top's antenna stage beside its SRAM inputs within 45% and other gates within 10%;
+- the top's antenna stage (`flow/beryl_rcmc/antenna_repair.tcl`): up to five rounds, guard diodes at gates within 25% of the limit on the nets that each round routes again, a margin or guard diode taken back out where its net's reroute comes out more than twice as long and 500 um longer, and the driver of a rerouted net within 5% of its slew or capacitance limit sized up, on sign-off's extraction run in a session of its own after each round (`flow/beryl_rcmc/extract_rc.tcl`);
 - the partition's release is two ECO rounds (`VARIANT_eco2`): the first buffers clock leaves whose driver stands over 300 um from their flops, and the second repairs on sign-off's parasitics of the first what its reroute moved; ECO rounds route again every net whose diodes left for the fanout repair, and name their new instances past those of the rounds before;
 - the strict antenna deck held to the kit's limit of 200 instead of 220;
 - the port registers locked through legalization in 21 rows under the diodes, so that every one lies within 100 um of its pin;
 - flat timing in all four modes at both corners;
 - flow stages and the antenna stage on 11 threads, and `make signoff SIGNOFF_RECORD=1` to renew the record from the release run.
 
-Open after release 1.1 (`signoff/pending`, `doc/integration.rst`, Known limitations): the strict deck's one gate at 201.8 (above, missed after three attempts; the third cleared the deck and showed the way, once a repaired net's reroute is kept from long detours; a development stage that also takes a margin diode back out where its net's reroute makes a long detour left no marker and met timing, but missed the slew limit at two SRAM address inputs, `make antenna-repair-top-guard`), the top's aspect ratio, the partition's utilization, and the items of release 1.0 below that name neither antennas nor `fill_done`. `make signoff` of the release run ended with "signoff: failed: check-top-antenna own-checks".
+Open after release 1.1 (`signoff/pending`, `doc/integration.rst`, Known limitations): the top's aspect ratio, the partition's utilization, and the items of release 1.0 below that name neither antennas nor `fill_done`. `make signoff` of the release run ended with "signoff: failed: own-checks" (the floorplan check, which stops at the partition's utilization).
 
 ## Release 1.0
 
