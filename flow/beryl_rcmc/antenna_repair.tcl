@@ -464,7 +464,18 @@ proc electrical_drivers {margin} {
       lappend drivers $driver
     }
   }
-  return [lsort -unique $drivers]
+  # by name, since the order of sizing decides the legalization and so the
+  # route, and handles follow the session's memory (the release run of commit
+  # 4d5eaba and run ant3 sized the same two drivers in the two orders)
+  set named [dict create]
+  foreach driver $drivers {
+    dict set named [$driver getName] $driver
+  }
+  set sorted {}
+  foreach name [lsort [dict keys $named]] {
+    lappend sorted [dict get $named $name]
+  }
+  return $sorted
 }
 set ::rerouted [dict create]
 set ::electrical_drivers {}

@@ -15,7 +15,7 @@ Release 1.1 protects the partition's inputs against antenna damage and holds the
 | `rcmc_partition` | `base_eco2` (flow `base`, two ECO rounds) | **SIGNOFF PASS** (29 passed) |
 | `beryl_rcmc` | `base_eco2_ant` (flow `base`, two ECO rounds, antenna stage) | **SIGNOFF PASS** (30 passed) |
 
-Commit 4d5eaba's top antenna stage is the fourth attempt at the strict deck (`runs/release_1_1.rst`, "Fourth attempt"); the stages before it are those of commit 97dde3e, whose release run they repeat to the byte (the partition's release and the top's ECO rounds). The commits after 4d5eaba add the records.
+Commit 4d5eaba's top antenna stage is the fourth attempt at the strict deck (`runs/release_1_1.rst`, "Fourth attempt"); the stages before it are those of commit 97dde3e, whose release run they repeat to the byte (the partition's release and the top's ECO rounds). The commits after 4d5eaba add the records, and have the antenna stage size up its drivers in the order of their names, the order of the release run, whose top database it then repeated byte for byte (`runs/release_1_1.rst`, "After the release run").
 
 The bars of release 1.1:
 
