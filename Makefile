@@ -362,7 +362,8 @@ check-floorplan-partition-listed: $(PARTITION_RESULTS)/3_place.odb $(PARTITION_R
 	grep 'FAIL$$' $(WORK_HOME)/checks/floorplan_partition.log | awk -F '  +' '{print $$1}' | LC_ALL=C sort > $(WORK_HOME)/checks/floorplan_partition.failed
 	diff $(FLOORPLAN_MISSES) $(WORK_HOME)/checks/floorplan_partition.failed
 
-# the project's own checks, and what CI runs
+# release 1.2's ECO, the project's own checks, and what CI runs
+include mk/eco.mk
 include mk/checks.mk mk/project.mk
 include mk/handoff.mk
 include mk/antenna.mk

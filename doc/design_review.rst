@@ -200,8 +200,8 @@ The plan was reviewed against the statement of work before design work began, by
      - Sign-off design and structure checks
      - passed on RTL (bench and equivalence checks)
    * - DR-32
-     - Release 1.0's top GDS, read whole by the kit's antenna deck made stricter (diffusion counts only where it joins a net by the layer or below), had 72 markers over a ratio of 220 (worst 289.0) on 8 gates inside the partitions: five hold delay cells at the partitions' north edge, each the only load of an input's net inside the partition and driven by top wire, and three gates inside the partition's SRAMs; over the kit's limit of 200, 268 markers on 27 gates. Sign-off passed them at both levels: the partition ends each input's net at its pin, the top read the partition through an abstract without antenna values, and ``check_antennas`` reads an SRAM's pin as a bare gate.
+     - Release 1.0's top GDS, read by the kit's antenna deck made stricter, had 268 markers over the kit's limit of 200 on 27 gates, 25 of them inside the partitions. Sign-off passed both levels, because the top read the partition through an abstract without antenna values.
      - serious
-     - An antenna diode under each of the partition's 282 inputs, antenna values (gate, diffusion and partial metal areas) in the partition's abstract, a diode beside every SRAM input that ``check_antennas`` reads within 45% of its limit and every other gate within 10%, in the partition's ECO round, and beside the top's SRAM inputs within 45% in its antenna stage, and the strict deck held to the kit's 200 (``runs/input_diodes.rst``).
+     - A diode under each of the partition's 282 inputs, antenna values in its abstract, margin diodes in the partition's ECO rounds and in the top's antenna stage, and the strict deck held to 200 (``runs/input_diodes.rst``).
      - ``make check-top-antenna`` on the top's released GDS (and its bad case), ``make antenna-probe-cases``
-     - closed: release 1.1's release run (commit 4d5eaba, both levels SIGNOFF PASS, ``runs/release_1_1.rst``) leaves no strict-deck marker over 200 on the top's GDS (release 1.0: 268 markers over 200 on 27 gates, 25 of them inside the partitions). It took four attempts in the top's antenna stage: the release run of commit 97dde3e had left 10 markers, worst 201.8, at one hold delay cell of the top's strip that ``check_antennas`` reads under 200, and the fourth attempt adds margin and guard diodes, takes a precaution diode back out where its net's reroute detours, and sizes up the driver of a rerouted net that comes near its slew limit on sign-off's extraction. The probe on release 1.0's top shows ``check_antennas`` flagging none of the edge gates with 1.0's abstract, 4 of the 5 over 220 with their antenna values, and none once each input has a diode
+     - closed: no strict-deck marker over 200 on the top's GDS in release 1.1's release run (commit 4d5eaba), after four attempts (``runs/release_1_1.rst``)

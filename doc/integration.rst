@@ -80,14 +80,14 @@ The block is timed with the external delays below, in every mode. They are count
    * - ``s_axi_*``
      - ``axi_clk``
      - 8.7 ns
-   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``
+   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_tdo_en``
      - ``tck``
      - 22.5 ns
    * - ``rst_n``, ``axi_aresetn``, ``jtag_trst_n``
      - none
      - at most 8.695 ns from the pin to the synchronizers, no hold check
 
-``jtag_tdo`` is launched on the falling edge of TCK, so the chip has 22.5 ns of the following half period and the rising edge after it to sample it. The time left inside the block for each budget is derived in the Specification chapter, section Port budgets.
+``jtag_tdo`` and ``jtag_tdo_en`` are launched on the falling edge of TCK, so the chip has 22.5 ns of the following half period and the rising edge after it to sample them. The time left inside the block for each budget is derived in the Specification chapter, section Port budgets.
 
 Pins
 ----
@@ -197,7 +197,7 @@ The TAP follows IEEE 1149.1 except that the block has no pads, and therefore no 
    * - TCK
      - up to 20 MHz
 
-The block's TAP is normally chained in series with the chip's TAP, sharing TCK, TMS and TRST, with the chip's TDO path passing through ``jtag_tdi`` and ``jtag_tdo``. ``jtag_tdo`` is a plain output that is driven low outside Shift-IR and Shift-DR and is never high-impedance, so it must not be wired to a shared TDO line. After TRST is released the block's TAP ignores TMS for two rising edges of TCK, so TMS must stay high for at least three edges or the two TAPs leave Test-Logic-Reset on different edges. Entering Test-Logic-Reset, by TRST or by TMS, aborts a memory BIST run. Where the chip selects TAPs rather than chaining them, a deselected block TAP must be parked in Run-Test/Idle while its BIST runs.
+The block's TAP is normally chained in series with the chip's TAP, sharing TCK, TMS and TRST, with the chip's TDO path passing through ``jtag_tdi`` and ``jtag_tdo``. ``jtag_tdo`` is a plain output that is driven low outside Shift-IR and Shift-DR and is never high-impedance, so it must not be wired straight to a shared TDO line. From release 1.2 the block gives ``jtag_tdo_en``, which is high exactly while ``jtag_tdo`` carries shifted data (Interface chapter, section TDO and its enable). A chip that ties several TAPs to one TDO line puts a three-state buffer between ``jtag_tdo`` and the line and drives its enable from ``jtag_tdo_en``, so that the line is left to its pull-up or to another TAP at every other time. The buffer's enable and data change together on the falling edge of TCK, so the chip's own delay from the block's pins to the line must stay within the 22.5 ns budget. A chain that leaves ``jtag_tdo_en`` unconnected works as with release 1.1. After TRST is released the block's TAP ignores TMS for two rising edges of TCK, so TMS must stay high for at least three edges or the two TAPs leave Test-Logic-Reset on different edges. Entering Test-Logic-Reset, by TRST or by TMS, aborts a memory BIST run. Where the chip selects TAPs rather than chaining them, a deselected block TAP must be parked in Run-Test/Idle while its BIST runs.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -258,7 +258,7 @@ Release 1.1 (commit 4d5eaba) gives SIGNOFF PASS at both levels on the databases 
 
 The block also has these lasting limitations:
 
-- The TAP has no boundary register, and ``jtag_tdo`` cannot share a TDO line.
+- The TAP has no boundary register. ``jtag_tdo`` shares a TDO line only through the chip's three-state buffer, enabled by ``jtag_tdo_en`` (release 1.2).
 - The partitions cannot be scan-shifted one at a time.
 - The receiver may hold at most 255 credits, and it cannot be reset without a core reset of the block.
 - ``axi_aclk`` must be derived from ``clk``.

@@ -171,7 +171,11 @@ The slave takes one transaction at a time and raises no ready until the response
    * - ``jtag_tdo``
      - out
      - 1
-     - Changes on the falling edge of TCK. Driven low outside Shift-IR and Shift-DR, and never high-impedance.
+     - Changes on the falling edge of TCK. Carries shifted data from the falling edge after the TAP enters Shift-IR or Shift-DR to the falling edge after it leaves, and is driven low at every other falling edge. Never high-impedance.
+   * - ``jtag_tdo_en``
+     - out
+     - 1
+     - Output enable for a TDO driver outside the block, high exactly while ``jtag_tdo`` carries shifted data. Changes on the falling edge of TCK, together with ``jtag_tdo``. Added in release 1.2.
 
 Input stream
 ------------
@@ -436,6 +440,8 @@ Where requests meet
      - The readies stay low until the slave is out of reset. The request is taken within six rising edges of ``axi_aclk`` after the release and completes with OKAY. Registers, tables and the streams are unchanged.
    * - TAP access from the first cycle after ``jtag_trst_n`` rises
      - TMS is ignored at the first two rising edges of TCK, so the TAP leaves Test-Logic-Reset at the third at the earliest. IDCODE is selected and ``MBIST_STATUS`` reads 0. AXI4-Lite accesses and the streams are not affected.
+   * - ``jtag_trst_n`` asserted while the TAP is in Shift-IR or Shift-DR
+     - ``jtag_tdo`` and ``jtag_tdo_en`` go low at once. The shift is lost and the instruction returns to IDCODE.
 
 Resets
 ------
@@ -452,7 +458,7 @@ Each clock domain has its own reset, and no port accepts a transfer while the lo
    * - ``axi_aresetn``
      - Clears the AXI4-Lite slave and the core-side request and response stage. A transaction in flight gets no response. A write that had reached the core-side stage is done, and one that had not is dropped. The registers, tables and the data path keep running.
    * - ``jtag_trst_n``
-     - Resets the TAP to Test-Logic-Reset with IDCODE selected and clears ``MBIST_STATUS``. A running BIST is aborted through the same exit sequence as its completion, so the SRAMs see no access in the cycle before and after ``A_BIST_EN`` falls. The status of the aborted run is not reported. Test-Logic-Reset reached by TMS has the same effect.
+     - Resets the TAP to Test-Logic-Reset with IDCODE selected, clears ``MBIST_STATUS`` and holds ``jtag_tdo`` and ``jtag_tdo_en`` low. A running BIST is aborted through the same exit sequence as its completion, so the SRAMs see no access in the cycle before and after ``A_BIST_EN`` falls. The status of the aborted run is not reported. Test-Logic-Reset reached by TMS has the same effect.
 
 The TAP and the core pass commands and results by a toggle with held data. After its own reset, each side takes the other side's toggle as it stands, once it has settled, before acting on a change, and a change caused by the other side's reset is ignored. A BIST command issued during a core reset is therefore lost, and a core reset after a finished BIST never starts another. A command also counts as issued during the reset when ``rst_n`` is asserted before the second rising edge of ``clk`` after the TCK edge that leaves Update-DR, because it reaches the core after the reset. If ``rst_n`` is asserted after that edge, the command is taken, so a refusal is answered and an accepted run is stopped without a response.
 
@@ -502,6 +508,35 @@ The TAP follows IEEE 1149.1 for the state machine, a 4-bit instruction register 
    * - 1111 and all others
      - BYPASS
      - 1 bit
+
+TDO and its enable
+~~~~~~~~~~~~~~~~~~
+
+``jtag_tdo`` and ``jtag_tdo_en`` come from two registers on the falling edge of TCK, clocked from the same inverted TCK. At each falling edge both take the state that the rising edge before it entered. In Shift-IR, ``jtag_tdo`` takes bit 0 of the instruction shift register and ``jtag_tdo_en`` is set. In Shift-DR, ``jtag_tdo`` takes bit 0 of the selected data register and ``jtag_tdo_en`` is set. In every other state both are cleared. The enable is therefore high from the falling edge after the TAP enters Shift-IR or Shift-DR to the falling edge after it leaves, which covers the last bit that the rising edge out of the Shift state samples. Both are cleared asynchronously while the TAP's reset is asserted, which is ``jtag_trst_n`` in functional operation and ``rst_n`` while ``scan_mode`` is high. Neither register is on a scan chain.
+
+.. list-table:: ``jtag_tdo_en`` at TAP transitions
+   :header-rows: 1
+
+   * - Transition (rising edge of TCK)
+     - ``jtag_tdo_en`` at the next falling edge
+   * - Capture-DR to Shift-DR, Capture-IR to Shift-IR
+     - Set
+   * - Shift-DR to Shift-DR, Shift-IR to Shift-IR
+     - Stays set
+   * - Shift-DR to Exit1-DR, Shift-IR to Exit1-IR
+     - Cleared
+   * - Exit1 to Pause, Pause to Pause, Pause to Exit2
+     - Stays cleared
+   * - Exit2-DR to Shift-DR, Exit2-IR to Shift-IR
+     - Set
+   * - Exit1 or Exit2 to Update, Update to Run-Test/Idle or Select-DR-Scan
+     - Stays cleared
+   * - Any state to Test-Logic-Reset
+     - Cleared
+
+``jtag_trst_n`` asserted during a shift clears ``jtag_tdo`` and ``jtag_tdo_en`` at once, without a TCK edge. After the release the TAP stays in Test-Logic-Reset for the first two rising edges of TCK, so the enable stays low through them and through the falling edges that follow. With TMS low from the release, the TAP enters Run-Test/Idle at the third rising edge, or at the fourth if the release falls within the synchronizer's recovery time before the first, and the enable is first set at the falling edge after the TAP first enters Shift-DR or Shift-IR.
+
+The output budget of ``jtag_tdo_en`` is that of ``jtag_tdo``, 45% of the TCK period, so it reaches its pin within 2.5 ns of the falling edge at 20 MHz. A chip that ties several TAPs to one TDO line drives the line's three-state buffer from ``jtag_tdo_en`` and its data from ``jtag_tdo``. A chain that leaves ``jtag_tdo_en`` unconnected sees ``jtag_tdo`` exactly as in release 1.1.
 
 ``MBIST_CTRL`` holds the group mask in bits 2:0 and start in bit 3. Capture-DR loads the held value. Update-DR stores the shifted value, and with bit 3 set it sends a command, which the core answers once, by a refusal or by the result at the end of the run. A mask of 0 is refused. The TAP must stay out of Test-Logic-Reset until the answer has come.
 

@@ -88,12 +88,12 @@ Top-level ports are registered next to their pins. The external delays are the s
      - ``axi_clk``
      - 8.7 ns
      - 8.43 ns
-   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``
+   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_tdo_en``
      - ``tck``
      - 22.5 ns (45% of the period)
-     - 27.24 ns on inputs, 2.24 ns on ``jtag_tdo``
+     - 27.24 ns on inputs, 2.24 ns on ``jtag_tdo`` and ``jtag_tdo_en``
 
-``jtag_tdo`` is launched on the falling edge of TCK, so it has 25 ns less 22.5 ns and the uncertainty to reach its pin. Neighbouring blocks are modelled as ``sg13g2_buf_4`` drivers, and every output of the block sees 20 fF. A partition output sees 100 fF, the wire of up to about 400 um up the channel to its strip register with the register's pin.
+``jtag_tdo`` and ``jtag_tdo_en`` are launched on the falling edge of TCK, so each has 25 ns less 22.5 ns and the uncertainty to reach its pin. Neighbouring blocks are modelled as ``sg13g2_buf_4`` drivers, and every output of the block sees 20 fF. A partition output sees 100 fF, the wire of up to about 400 um up the channel to its strip register with the register's pin.
 
 Every partition port is registered within about 100 um of its pin, and the strip register above the partition is the other end of each top-level path, so the path across the partition boundary is a flop and a short wire on each side.
 
@@ -456,3 +456,25 @@ Test access port
 ~~~~~~~~~~~~~~~~
 
 The TAP follows IEEE 1149.1 with the state machine, a 4-bit instruction register, BYPASS and IDCODE, and adds the ``MBIST_CTRL`` and ``MBIST_STATUS`` data registers. The block has no pads, so it has no boundary register. The status flags are frozen before done is sent, so a capture reads done and the fail flags together (DR-17).
+
+Changes after release
+---------------------
+
+Release 1.2: TDO output enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds one output to the top, ``jtag_tdo_en``, which a chip that shares one TDO line between several TAPs uses as the enable of its TDO buffer (Interface chapter, sections Test access port and TDO and its enable). It is made as a functional ECO on the routed top of release 1.1, ``base_eco2_ant``. The partition does not change.
+
+The frozen design stays as it is. ``rtl/``, ``tb/`` and the flow scripts of release 1.1 are not edited, so make still rebuilds release 1.1's databases. The RTL and testbench changes are patches in ``eco/tdo_enable/``, which make applies to a copy under ``build/eco/tdo_enable/``. The patched RTL adds one register in ``rcmc_tap`` beside the ``jtag_tdo`` register, on the same falling edge and asynchronous reset, and carries its output through ``rcmc_test`` to the new port.
+
+The ECO stage is a script on the top's release 1.1 database, run by make:
+
+#. The patched RTL is synthesized with the top's synthesis settings. The new register and the gates of its input cone are copied from that netlist into the database, and its leaf inputs are joined to the nets of the registers of the same names. The register's clock pin joins the net of the inverter that clocks the ``jtag_tdo`` register, so no clock-tree cell is added, and its reset pin joins the ``jtag_tdo`` register's reset net. A buffer drives the new port, as at every other output.
+#. The new cells are placed on free sites in the rows beside the TAP's registers, in place of fill cells. Every other cell is locked, so no start cell moves.
+#. The new pin is placed on the north edge in the test group, midway between ``jtag_tdo`` and ``jtag_tms``, on a routing track. No other pin moves.
+#. Only the new nets and the existing nets that gain a pin are routed. Every other net keeps its wires: in a scratch session read from the patched DEF, every other signal net is made special with its wires as special shapes, so that the router sees them as fixed metal, and the routed wiring of the changed nets is copied back into the database. The ECO rounds of release 1.1 route every net on a port or partition pin again (2,410 nets in the second top round for 3 changed nets), because the detailed router cannot read back the jogs of their pin access, and this stage avoids that.
+#. The new nets are checked for antennas, the gaps are filled with fill cells, and the database is reported and streamed to GDS as variant ``base_eco2_ant_tdo``, release 1.2's top.
+
+The new port's budget is that of ``jtag_tdo``, 45% of TCK, given in ``eco/tdo_enable/tdo_enable.sdc``, which every reader of the ECO'd top reads after ``constraints/beryl_rcmc.sdc``: the ECO stage's timing check, sign-off's four modes, flat timing, the views and the hand-off SDC. The frozen top's SDC stays as it is.
+
+The ECO has its own sign-off configuration, ``signoff/beryl_rcmc_tdo_enable.toml``, named ``beryl_rcmc_1_2``. It includes the top's limits, reads the patched RTL and testbench, and adds the new port's budget. Its ``[frozen]`` table starts from release 1.1's database and keeps placement, outline, pins and the clock tree. The new pin and the new register's clock pin are listed as exceptions. Its own goals are on the figures ``cells_added``, ``cells_moved`` (0) and ``nets_rerouted``, set from a trial of the stage on the rebuilt release 1.1 database.

@@ -5,7 +5,8 @@ SIGNOFF_OUT ?= build/signoff
 
 # a whole sign-off run's netlists; a placed database (.odb) serves too
 PARTITION_NETLIST ?= $(SIGNOFF_OUT)/rcmc_partition/layout/final.v
-TOP_NETLIST ?= $(SIGNOFF_OUT)/beryl_rcmc/layout/final.v
+# the top's is release 1.2's ECO
+TOP_NETLIST ?= $(SIGNOFF_OUT)/$(TOP_ECO_NAME)/layout/final.v
 
 # scan shift through every chain
 .PHONY: check-scan-shift check-scan-shift-partition check-scan-shift-top
@@ -23,12 +24,19 @@ check-scan-shift-top:
 .PHONY: check-reset-xcheck check-reset-xcheck-rtl check-reset-xcheck-netlist
 check-reset-xcheck: check-reset-xcheck-rtl check-reset-xcheck-netlist
 
-check-reset-xcheck-rtl:
-	$(PYTHON) scripts/reset_xcheck.py --work $(CHECKS_WORK)/reset_xcheck/rtl
+# release 1.2: the patched RTL and the ECO's netlist, with the TDO output enable
+check-reset-xcheck-rtl: eco-sources
+	$(PYTHON) scripts/reset_xcheck.py --design $(TDO_ENABLE_WORK)/design.json --extra-outputs jtag_tdo_en \
+	  --work $(CHECKS_WORK)/reset_xcheck/rtl
 
 check-reset-xcheck-netlist:
 	$(PYTHON) scripts/reset_xcheck.py --netlist $(TOP_NETLIST) --partition $(PARTITION_NETLIST) \
-	  --work $(CHECKS_WORK)/reset_xcheck/netlist
+	  --extra-outputs jtag_tdo_en --work $(CHECKS_WORK)/reset_xcheck/netlist
+
+# release 1.1's RTL, as frozen
+.PHONY: check-reset-xcheck-frozen
+check-reset-xcheck-frozen:
+	$(PYTHON) scripts/reset_xcheck.py --work $(CHECKS_WORK)/reset_xcheck/frozen
 
 # Current density of each level's grid, at the peak workload and under memory
 # BIST. The BIST currents come from a sign-off run of power and ir alone, with
@@ -39,14 +47,16 @@ BIST_OUT ?= $(CHECKS_WORK)/ir_bist
 check-current-density: check-current-density-partition check-current-density-top
 
 check-current-density-partition: level = rcmc_partition
+check-current-density-partition: run = rcmc_partition
 check-current-density-top: level = beryl_rcmc
+check-current-density-top: run = $(TOP_ECO_NAME)
 check-current-density-partition check-current-density-top:
-	$(PYTHON) scripts/current_density.py --db $(SIGNOFF_OUT)/$(level)/layout/final.odb \
-	  --workload $(SIGNOFF_OUT)/$(level)/ir --bist $(BIST_OUT)/$(level)/ir \
+	$(PYTHON) scripts/current_density.py --db $(SIGNOFF_OUT)/$(run)/layout/final.odb \
+	  --workload $(SIGNOFF_OUT)/$(run)/ir --bist $(BIST_OUT)/$(level)/ir \
 	  --work $(CHECKS_WORK)/current_density/$(level)
 
 # flat timing, one mode and corner a session; an empty TOP_PARASITICS times the netlists without parasitics
-TOP_PARASITICS ?= $(SIGNOFF_OUT)/beryl_rcmc/parasitics
+TOP_PARASITICS ?= $(SIGNOFF_OUT)/$(TOP_ECO_NAME)/parasitics
 PARTITION_PARASITICS ?= $(SIGNOFF_OUT)/rcmc_partition/parasitics
 slow_CORNER = slow_1p08V_125C
 fast_CORNER = fast_1p32V_m40C
@@ -94,13 +104,15 @@ check-flat-timing check-flat-timing-slow check-flat-timing-fast:
 # The top's names that hold a '/' are renamed alike in its netlist and SPEF
 # (scripts/flat_names.py), since OpenSTA's readers spell them differently.
 FLAT_NAMED = $(FLAT_WORK)/named
-$(addprefix check-flat-timing-,$(FLAT_RUNS)): check-flat-timing-%: $(PARTITION_RESULTS)/settings.tcl \
+# the top's constraints with the ECO's
+FLAT_SDC ?= $(TDO_ENABLE_WORK)/beryl_rcmc.sdc
+$(addprefix check-flat-timing-,$(FLAT_RUNS)): check-flat-timing-%: $(PARTITION_RESULTS)/settings.tcl $(FLAT_SDC) \
                                               $(filter $(FLAT_NETLISTS)/%,$(FLAT_TOP) $(FLAT_PARTITION))
 	@mkdir -p $(FLAT_NAMED)/$*
 	@rm -f $(FLAT_WORK)/$*.log
 	$(PYTHON) scripts/flat_names.py --netlist $(FLAT_TOP) $(FLAT_NAMED)/$*/beryl_rcmc.v \
 	  $(if $(TOP_PARASITICS),--spef $(TOP_PARASITICS)/$($(corner)_CORNER).spef $(FLAT_NAMED)/$*/beryl_rcmc.spef)
-	FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLOW_SETTINGS=$(PARTITION_RESULTS)/settings.tcl FLAT_SDC=constraints/beryl_rcmc.sdc \
+	FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLOW_SETTINGS=$(PARTITION_RESULTS)/settings.tcl FLAT_SDC=$(FLAT_SDC) \
 	  FLAT_TOP_NETLIST=$(FLAT_NAMED)/$*/beryl_rcmc.v FLAT_PARTITION_NETLIST=$(FLAT_PARTITION) \
 	  FLAT_TOP_SPEF=$(if $(TOP_PARASITICS),$(FLAT_NAMED)/$*/beryl_rcmc.spef) \
 	  FLAT_PARTITION_SPEF=$(if $(TOP_PARASITICS),$(PARTITION_PARASITICS)/$($(corner)_CORNER).spef) \
@@ -112,7 +124,7 @@ $(addprefix check-flat-timing-,$(FLAT_RUNS)): corner = $(lastword $(subst -, ,$*
 
 # the placed databases, until routed results exist
 check-flat-timing-placed:
-	$(MAKE) --no-print-directory check-flat-timing TOP_PARASITICS= \
+	$(MAKE) --no-print-directory check-flat-timing TOP_PARASITICS= FLAT_SDC=constraints/beryl_rcmc.sdc \
 	  TOP_NETLIST=$(TOP_RESULTS)/3_place.odb PARTITION_NETLIST=$(PARTITION_RESULTS)/3_place.odb
 
 # Each bad case must fail, on exactly the targets that it breaks.
@@ -136,15 +148,21 @@ FLAT_TIMING_CASE = FLAT_CORNER=slow FLOW_SETTINGS=$(CASES)/flat_timing_bad/setti
   FLAT_SDC=$(CASES)/flat_timing_bad/beryl_rcmc.sdc FLAT_TOP_NETLIST=$(CASES)/flat_timing_bad/beryl_rcmc.v \
   FLAT_PARTITION_NETLIST=$(CASES)/flat_timing_bad/rcmc_partition.v $(STA) -no_splash -exit scripts/flat_timing.tcl
 
-.PHONY: check-cases check-scan-shift-case check-reset-xcheck-case check-current-density-case check-flat-timing-case
-check-cases: check-scan-shift-case check-reset-xcheck-case check-current-density-case check-flat-timing-case \
-             check-booth-sum-case check-top-antenna-case
+.PHONY: check-cases check-reset-xcheck-tdo-case check-scan-shift-case check-reset-xcheck-case check-current-density-case check-flat-timing-case
+check-cases: check-scan-shift-case check-reset-xcheck-case check-reset-xcheck-tdo-case check-current-density-case \
+             check-flat-timing-case check-booth-sum-case check-top-antenna-case
 
 check-scan-shift-case:
 	$(call expect_failures,scan_shift_bad,$(SCAN_SHIFT_CASE))
 
 check-reset-xcheck-case:
 	$(call expect_failures,reset_xcheck_bad,$(RESET_XCHECK_CASE))
+
+# release 1.2's outputs: the TDO output enable's register without its reset
+RESET_XCHECK_TDO_CASE = $(PYTHON) scripts/reset_xcheck.py --rtl $(CASES)/reset_xcheck_tdo_bad/beryl_rcmc.sv \
+  --extra-outputs jtag_tdo_en --work $(CASES_WORK)/reset_xcheck_tdo_bad
+check-reset-xcheck-tdo-case:
+	$(call expect_failures,reset_xcheck_tdo_bad,$(RESET_XCHECK_TDO_CASE))
 
 check-current-density-case:
 	$(call expect_failures,current_density_bad,$(CURRENT_DENSITY_CASE))

@@ -2,8 +2,9 @@
 # named by the variant; the partition's also shows its north edge, with the
 # input diodes highlighted.
 # The databases are read where they stand and are no prerequisite, since
-# their rules would start the flow. The top's release is variant VARIANT_eco2_ant
-# and the partition's VARIANT_eco2.
+# their rules would start the flow. The top's release 1.1 is variant
+# VARIANT_eco2_ant, release 1.2 its ECO VARIANT_eco2_ant_tdo, and the
+# partition's release VARIANT_eco2.
 PICTURES = runs/images
 PICTURES_WORK = build/pictures
 PICTURE_COLORS = 24
@@ -25,6 +26,7 @@ pictures-partition:
 
 pictures-top:
 	$(call pictures,$(TOP_RELEASE)/6_final.odb,beryl_rcmc,$(TOP_RELEASE_VARIANT))
+	$(call pictures,$(TOP_ECO)/6_final.odb,beryl_rcmc,$(TOP_ECO_VARIANT))
 
 # Standard cells by class, placed and final, at both levels and for the whole
 # design, placed in each level's flow variant and final in its release.
@@ -34,5 +36,5 @@ COUNT_TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(COUNT_TOP_VARIA
 .PHONY: cell-count
 cell-count:
 	COUNT_PARTITION_PLACED=$(PARTITION_RESULTS)/3_place.odb COUNT_TOP_PLACED=$(COUNT_TOP_RESULTS)/3_place.odb \
-	  COUNT_PARTITION_FINAL=$(PARTITION_RELEASE)/6_final.odb COUNT_TOP_FINAL=$(COUNT_TOP_RESULTS)_eco2_ant/6_final.odb \
+	  COUNT_PARTITION_FINAL=$(PARTITION_RELEASE)/6_final.odb COUNT_TOP_FINAL=$(COUNT_TOP_RESULTS)_eco2_ant_tdo/6_final.odb \
 	  $(OPENROAD) -exit -no_init scripts/cell_count.tcl

@@ -20,6 +20,9 @@ SRAM_MODELS = [KIT / "sg13g2_sram" / "verilog" / f"{name}.v" for name in (
 CONTROL_OUTPUTS = ["in_ready", "out_valid", "out_last", "out_link", "s_axi_awready", "s_axi_wready", "s_axi_arready",
                    "s_axi_bvalid", "s_axi_rvalid", "jtag_tdo", "scan_out"]
 
+# outputs added by a later release, each connected in the bench under its define
+EXTRA_OUTPUTS = {"jtag_tdo_en": "TDO_ENABLE"}
+
 # Icarus notes every specify path of the kit's cell models that it can't time; the simulation has no delays anyway
 NOISE = re.compile(r"sorry: ifnone with an edge-sensitive path is not supported")
 
@@ -73,7 +76,10 @@ def verilog_of(path, design, work):
 
 def main():
     parser = argparse.ArgumentParser(description="four-state reset check of the top level's control outputs")
-    parser.add_argument("--rtl", type=Path, nargs="+", help="RTL files; default: design.json's")
+    parser.add_argument("--rtl", type=Path, nargs="+", help="RTL files; default: those of --design")
+    parser.add_argument("--design", default="design.json", help="design description whose RTL is read; default: design.json")
+    parser.add_argument("--extra-outputs", nargs="+", choices=sorted(EXTRA_OUTPUTS), default=[],
+                        help="control outputs of a later release, checked with the others")
     parser.add_argument("--netlist", type=Path, help="the top's netlist (.v, or .odb to write one) in place of its RTL")
     parser.add_argument("--partition", type=Path, help="the partition's netlist; default: its RTL")
     parser.add_argument("--work", type=Path, help="scratch folder")
@@ -96,7 +102,7 @@ def main():
         print(f"reset check of the netlist {arguments.netlist}, partition "
               f"{arguments.partition or 'as RTL'}", flush=True)
     else:
-        sources = arguments.rtl or design_files("design.json")
+        sources = arguments.rtl or design_files(arguments.design)
         sources += [path for path in CELL_MODELS if path not in sources]
         print(f"reset check of the RTL ({len(sources)} files)", flush=True)
     sources += SRAM_MODELS
@@ -107,8 +113,10 @@ def main():
     # compile
     image = work / "reset_xcheck.vvp"
     log = work / "compile.log"
-    command = ["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", "-s", "reset_xcheck_tb", "-o", str(image),
-               str(ROOT / "scripts" / "reset_xcheck_tb.sv")] + [str(path) for path in sources]
+    outputs = CONTROL_OUTPUTS + arguments.extra_outputs
+    defines = [f"-D{EXTRA_OUTPUTS[name]}" for name in arguments.extra_outputs]
+    command = ["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", *defines, "-s", "reset_xcheck_tb", "-o",
+               str(image), str(ROOT / "scripts" / "reset_xcheck_tb.sv")] + [str(path) for path in sources]
     error = run(command, log, 1800)
     messages = [line for line in log.read_text().splitlines() if not NOISE.search(line)]
     if error:
@@ -134,7 +142,7 @@ def main():
     if not done:
         stop("simulation", f"did not reach its end, see {log}")
 
-    for output in CONTROL_OUTPUTS:
+    for output in outputs:
         seen = samples.get(output)
         if not seen:
             report(output, "never sampled", False)
@@ -153,7 +161,7 @@ def main():
             summary = ", ".join(f"{phase} {'/'.join(f'{level:x}' for level in found)}" for phase, found in levels.items())
             report(output, f"known ({summary})", True)
 
-    report("reset check", f"{len(CONTROL_OUTPUTS) - len(failures)} of {len(CONTROL_OUTPUTS)} outputs known", not failures)
+    report("reset check", f"{len(outputs) - len(failures)} of {len(outputs)} outputs known", not failures)
     return 1 if failures else 0
 
 

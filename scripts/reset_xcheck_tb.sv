@@ -28,6 +28,9 @@ module reset_xcheck_tb;
   logic [1:0]  s_axi_rresp;
   logic        s_axi_rvalid;
   logic        jtag_tdo;
+`ifdef TDO_ENABLE
+  logic        jtag_tdo_en;
+`endif
   string       phase = "";
 
   // axi_aclk is clk divided by two, rising edges aligned
@@ -84,6 +87,9 @@ module reset_xcheck_tb;
     .s_axi_rresp   (s_axi_rresp),
     .s_axi_rvalid  (s_axi_rvalid),
     .s_axi_rready  (1'b0),
+`ifdef TDO_ENABLE
+    .jtag_tdo_en   (jtag_tdo_en),
+`endif
     .jtag_tms      (1'b1),
     .jtag_tdi      (1'b0),
     .jtag_tdo      (jtag_tdo)
@@ -102,6 +108,9 @@ module reset_xcheck_tb;
       $display("SAMPLE %s %0t s_axi_bvalid %b", phase, $realtime, s_axi_bvalid);
       $display("SAMPLE %s %0t s_axi_rvalid %b", phase, $realtime, s_axi_rvalid);
       $display("SAMPLE %s %0t jtag_tdo %b", phase, $realtime, jtag_tdo);
+`ifdef TDO_ENABLE
+      $display("SAMPLE %s %0t jtag_tdo_en %b", phase, $realtime, jtag_tdo_en);
+`endif
       $display("SAMPLE %s %0t scan_out %b", phase, $realtime, scan_out);
     end
   end

@@ -1,0 +1,51 @@
+# Release 1.2: the TDO output enable, a functional ECO on release 1.1's top.
+# The frozen RTL and testbench stay as they are; make applies the ECO's
+# patches to a copy, synthesizes the patched RTL with the top's settings and
+# runs the ECO stage on release 1.1's top database.
+TDO_ENABLE = eco/tdo_enable
+TDO_ENABLE_WORK = build/eco/tdo_enable
+TOP_ECO_VARIANT = $(TOP_RELEASE_VARIANT)_tdo
+TOP_ECO = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(TOP_ECO_VARIANT)
+TOP_ECO_SYNTH_VARIANT = $(VARIANT)_tdo_synth
+TOP_ECO_SYNTH = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(TOP_ECO_SYNTH_VARIANT)
+TOP_ECO_CONFIG = signoff/beryl_rcmc_tdo_enable.toml
+TOP_ECO_NAME = beryl_rcmc_1_2
+
+# patched copy of the RTL and testbench, its design description, and the
+# top's constraints with the new port's, in one file for the flow's readers
+TDO_ENABLE_SOURCES = $(shell find rtl tb -type f)
+$(TDO_ENABLE_WORK)/design.json: design.json $(TDO_ENABLE)/rtl.patch $(TDO_ENABLE)/tb.patch $(TDO_ENABLE_SOURCES) scripts/eco_design.py
+	rm -rf $(TDO_ENABLE_WORK)/rtl $(TDO_ENABLE_WORK)/tb
+	@mkdir -p $(TDO_ENABLE_WORK)
+	cp -r rtl tb $(TDO_ENABLE_WORK)/
+	cd $(TDO_ENABLE_WORK) && patch -s -p1 < $(CURDIR)/$(TDO_ENABLE)/rtl.patch && patch -s -p1 < $(CURDIR)/$(TDO_ENABLE)/tb.patch
+	$(PYTHON) scripts/eco_design.py --design design.json --copy $(TDO_ENABLE_WORK) \
+	  --sdc $(TDO_ENABLE)/tdo_enable.sdc --out $@
+
+$(TDO_ENABLE_WORK)/beryl_rcmc.sdc: constraints/beryl_rcmc.sdc $(TDO_ENABLE)/tdo_enable.sdc
+	@mkdir -p $(dir $@)
+	cat $^ > $@
+
+# the top's flow settings with the ECO's constraints
+$(TDO_ENABLE_WORK)/settings.tcl: $(TOP_RESULTS)/settings.tcl $(TDO_ENABLE_WORK)/beryl_rcmc.sdc
+	sed -E 's#^set env\(CONSTRAINTS\) .*#set env(CONSTRAINTS) {$(abspath $(TDO_ENABLE_WORK))/beryl_rcmc.sdc}#' $< > $@
+
+.PHONY: eco-sources
+eco-sources: $(TDO_ENABLE_WORK)/design.json $(TDO_ENABLE_WORK)/beryl_rcmc.sdc
+
+# the patched RTL synthesized as the top is, on the partition's views
+TDO_ENABLE_VERILOG = $(addprefix $(abspath $(TDO_ENABLE_WORK))/,rtl/common/rcmc_pkg.sv \
+  $(filter-out rtl/common/rcmc_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/top/*.sv)))
+# The partition's views are read as they stand and are no prerequisite, since
+# their rules would rewrite the partition's settings while the top's flow runs.
+$(TDO_ENABLE_WORK)/synth/1_2_yosys.v: $(TDO_ENABLE_WORK)/design.json flow/common.mk flow/beryl_rcmc/config.mk flow/beryl_rcmc/synthesis.tcl
+	@test -f $(PARTITION_RESULTS)/rcmc_partition_slow.lib || { echo "the partition's views are missing: make partition-views"; exit 1; }
+	rm -rf $(TOP_ECO_SYNTH)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(TOP_ECO_SYNTH_VARIANT) \
+	  NUM_CORES=$(NUM_CORES) DESIGN_CONFIG=$(CURDIR)/flow/beryl_rcmc/config.mk PARTITION_VIEWS=$(PARTITION_RESULTS) \
+	  VERILOG_FILES="$(TDO_ENABLE_VERILOG)" synth
+	@mkdir -p $(dir $@)
+	cp $(TOP_ECO_SYNTH)/1_2_yosys.v $(TOP_ECO_SYNTH)/1_2_yosys.sdc $(dir $@)
+
+.PHONY: eco-synth
+eco-synth: $(TDO_ENABLE_WORK)/synth/1_2_yosys.v
