@@ -335,6 +335,8 @@ At 56% utilization the partition needs 390,000 / 0.56 + 450,770 = 1,147,200 um2.
 
 The top width is 4W plus three 25 um channels and about 35 um of margin at the east and west edges. The partition is taken at r = 1.5, which puts it 6% and the top 9% from their targets. Neither can come closer without moving the other away. The partition outline is rounded up to 880 x 1,320 um to leave room for halos and the port band. As built, the outlines fixed at RTL freeze are 862.08 x 1,251.18 um for the partition (1.451:1, 1.0786 mm2, 56.7% utilization) and 3,528.96 x 1,632.96 um for the top (2.16:1, 5.7627 mm2), with 20.16 um channels. The strip is 366.66 um high, because lower strips did not route globally (run record "Top strip height against east-west routing"), so the top misses the aspect target.
 
+The partition's outline stays as fixed at freeze. As placed in release 1.1 its utilization is 49.7% (302,896 um2 of cells, antenna diodes counted), against 56.7% at freeze before the carry-save arithmetic took 12% of the cell area out. On the final database it is 55.4% (337,849 um2, without fill cells; the flow places no tap cells), and the same area over the die less the macros is 53.8%. With the present SRAM arrangement the core cannot be narrower than 818.4 um, because the coefficient SRAM's 10 um west keep-out must clear the 20 um keep-out on the sine/cosine SRAM's pin side, and at that width the placed cells would reach at most 53.4%, so 56% needs another SRAM arrangement. The project's floorplan check measures each macro's clearance to the standard cells, not the spacing between SRAMs against their keep-outs.
+
 Partition
 ~~~~~~~~~
 

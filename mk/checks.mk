@@ -140,6 +140,9 @@ endef
 
 SCAN_SHIFT_CASE = $(PYTHON) scripts/scan_shift.py --level rcmc_partition \
   --netlist $(CASES)/scan_shift_bad/rcmc_partition.v --work $(CASES_WORK)/scan_shift_bad
+SCAN_SHIFT_OFF_CHAIN_CASE = $(PYTHON) scripts/scan_shift.py --level beryl_rcmc \
+  --netlist $(CASES)/scan_shift_off_chain_bad/beryl_rcmc.v --partition $(CASES)/scan_shift_off_chain_bad/rcmc_partition.v \
+  --work $(CASES_WORK)/scan_shift_off_chain_bad
 RESET_XCHECK_CASE = $(PYTHON) scripts/reset_xcheck.py \
   --rtl $(CASES)/reset_xcheck_bad/beryl_rcmc.sv --work $(CASES_WORK)/reset_xcheck_bad
 CURRENT_DENSITY_CASE = $(PYTHON) scripts/current_density.py --shapes $(CASES)/current_density_bad/shapes.tsv \
@@ -148,12 +151,15 @@ FLAT_TIMING_CASE = FLAT_CORNER=slow FLOW_SETTINGS=$(CASES)/flat_timing_bad/setti
   FLAT_SDC=$(CASES)/flat_timing_bad/beryl_rcmc.sdc FLAT_TOP_NETLIST=$(CASES)/flat_timing_bad/beryl_rcmc.v \
   FLAT_PARTITION_NETLIST=$(CASES)/flat_timing_bad/rcmc_partition.v $(STA) -no_splash -exit scripts/flat_timing.tcl
 
-.PHONY: check-cases check-reset-xcheck-tdo-case check-scan-shift-case check-reset-xcheck-case check-current-density-case check-flat-timing-case
-check-cases: check-scan-shift-case check-reset-xcheck-case check-reset-xcheck-tdo-case check-current-density-case \
+.PHONY: check-cases check-reset-xcheck-tdo-case check-scan-shift-off-chain-case check-scan-shift-case check-reset-xcheck-case check-current-density-case check-flat-timing-case
+check-cases: check-scan-shift-case check-scan-shift-off-chain-case check-reset-xcheck-case check-reset-xcheck-tdo-case check-current-density-case \
              check-flat-timing-case check-booth-sum-case check-top-antenna-case
 
 check-scan-shift-case:
 	$(call expect_failures,scan_shift_bad,$(SCAN_SHIFT_CASE))
+
+check-scan-shift-off-chain-case:
+	$(call expect_failures,scan_shift_off_chain_bad,$(SCAN_SHIFT_OFF_CHAIN_CASE))
 
 check-reset-xcheck-case:
 	$(call expect_failures,reset_xcheck_bad,$(RESET_XCHECK_CASE))

@@ -20,6 +20,12 @@ SRAM_MODELS = [KIT / "sg13g2_sram" / "verilog" / f"{name}.v" for name in (
 PARTITIONS = 4
 CHAINS = 8
 
+# flops left off the chains on purpose, by level and name pattern, with the reason
+OFF_CHAIN = [
+    ("beryl_rcmc", "TAP", r"u_test\.u_tap\..+",
+     "clocked by TCK, which the tester holds still during scan, and kept off the chains by the specification"),
+]
+
 # cycles shifted past the longest possible chain, so that every match is checked over this many bits
 MARGIN = 128
 
@@ -46,6 +52,12 @@ def run(command, log, timeout):
         except FileNotFoundError:
             return f"{command[0]} not found"
     return None if result.returncode == 0 else f"exit code {result.returncode}, see {log}"
+
+
+# cells with a flip-flop in the kit's Liberty; latches and clock gates are not among them
+def flop_cells():
+    cells = re.split(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", LIBERTY.read_text())
+    return {name for name, body in zip(cells[1::2], cells[2::2]) if re.search(r"\bff\s*\(", body)}
 
 
 def verilog_of(path, design, work):
@@ -199,6 +211,7 @@ def main():
                 traced[scan_out] = flops
         except LookupError as error:
             traced[scan_out] = f"broken: {error}"
+    registers = flop_cells()
     for name in sorted({arguments.level, "rcmc_partition"} & modules.keys()):
         flops = {id(flop) for flop in tracer.flops[name]}
         on_chains = set()
@@ -206,6 +219,24 @@ def main():
             if isinstance(traced[scan_out], list):
                 on_chains |= {id(flop) for flop in traced[scan_out]} & flops
         report(f"{name} flops on a chain", f"{len(on_chains)} of {len(flops)}", flops and on_chains == flops)
+
+        # flops off the chains, scan or plain, each matched by an entry
+        entries = [entry for entry in OFF_CHAIN if entry[0] == name]
+        matched = {label: 0 for _, label, _, _ in entries}
+        unmatched = 0
+        off_chains = sorted((instance for instance in modules[name].instances
+                             if instance.cell in registers and id(instance) not in on_chains),
+                            key=lambda instance: instance.name)
+        for instance in off_chains:
+            label = next((label for _, label, pattern, _ in entries if re.fullmatch(pattern, instance.name)), None)
+            if label:
+                matched[label] += 1
+            else:
+                unmatched += 1
+            report(f"{name} off chain {instance.name}", f"{instance.cell}, {label or 'no entry'}", label is not None)
+        for _, label, pattern, reason in entries:
+            report(f"{name} off-chain entry {label}", f"{matched[label]} flops, {reason}", matched[label] > 0)
+        report(f"{name} flops off the chains", f"{len(off_chains)}, {unmatched} without an entry", unmatched == 0)
 
     # shift simulation
     longest = max(len(flops) for flops in tracer.flops.values())
