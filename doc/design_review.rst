@@ -1,7 +1,7 @@
 Design Review
 =============
 
-The plan was reviewed against the statement of work before design work began, by working concrete cases through it and recomputing its budgets. Rows DR-1 to DR-19 come from that review, and rows DR-20 to DR-25 from a second review of the revised plan. Rows DR-26 to DR-31 come from a review of the carry-save arithmetic (Specification, section Pipeline), made against the statement of work before its RTL was written, with a bit-level model of the scheme and register-to-register syntheses of the old and new stages at the slow corner without wires. The fixes are in the Specification and Interface chapters. Row DR-32 comes from the project's strict antenna deck, run on release 1.0's top GDS, and from the measurements in its run record. Bench runs are named by their test argument (``test=lines``), and the status gives the result of the run named there, on the RTL and placement of the commit that updated it.
+The plan was reviewed against the statement of work before design work began, by working concrete cases through it and recomputing its budgets. Rows DR-1 to DR-19 come from that review, and rows DR-20 to DR-25 from a second review of the revised plan. Rows DR-26 to DR-31 come from a review of the carry-save arithmetic (Specification, section Pipeline), made against the statement of work before its RTL was written, with a bit-level model of the scheme and register-to-register syntheses of the old and new stages at the slow corner without wires. The fixes are in the Specification and Interface chapters. Row DR-32 comes from the project's strict antenna deck, run on release 1.0's top GDS, and from the measurements in its run record. Rows DR-33 to DR-41 come from a review of release 1.2's change, made against the statement of work, the Interface text of ``jtag_tdo_en`` and the ECO plan (Specification, section Changes after release) before the ECO stage was written and without its patch. Bench runs are named by their test argument (``test=lines``), and the status gives the result of the run named there, on the RTL and placement of the commit that updated it.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +205,57 @@ The plan was reviewed against the statement of work before design work began, by
      - A diode under each of the partition's 282 inputs, antenna values in its abstract, margin diodes in the partition's ECO rounds and in the top's antenna stage, and the strict deck held to 200 (``runs/input_diodes.rst``).
      - ``make check-top-antenna`` on the top's released GDS (and its bad case), ``make antenna-probe-cases``
      - closed: no strict-deck marker over 200 on the top's GDS in release 1.1's release run (commit 4d5eaba), after four attempts (``runs/release_1_1.rst``)
+   * - DR-33
+     - The ECO's sign-off configuration cannot include the top's own configuration (``design`` is set twice). With only the locked limits, the new port's budget and the patched RTL, it lacks the scan and shift-mode port budgets, the crossings, ``[[inserted]]`` and the macros, and sdc, crossings and equiv fail.
+     - moderate
+     - ``signoff/beryl_rcmc_tdo_enable.toml`` restates every entry of the top's configuration. Only the name, ``design``, ``files.synth``, the modes' SDC lists, the new port's budget and ``[frozen]`` differ.
+     - ``signoff validate``, the ECO's sign-off run
+     - STATUS33
+   * - DR-34
+     - Gates and nets copied from the patched synthesis carry names such as ``_13457_`` that release 1.1's database may already hold, so an instance is not created or a net merges into an unrelated one.
+     - moderate
+     - Copied instances and nets get new names with the prefix ``tdo_enable_`` past any in use. Only the leaf nets are found by name, as the outputs of the registers of those names.
+     - The ECO stage's log (cells and nets created), sign-off's equiv and lvs
+     - STATUS34
+   * - DR-35
+     - The new register's reset pin and the cone's inputs join existing nets. The TAP's reset tree holds about 60 flops, and a leaf net already at the kit's fanout of 8 would reach 9.
+     - moderate
+     - The stage reads every joined net's fanout, slew and capacitance after its reroute and stops on a violation.
+     - The ECO stage's limit report, sign-off's electrical check
+     - STATUS35
+   * - DR-36
+     - Only the new nets are checked for antennas, but the clock, reset and state nets that gain a pin are routed again too.
+     - moderate
+     - Every net that the stage routes is checked with ``check_antennas``, and the strict deck reads release 1.2's GDS.
+     - The ECO stage's antenna count, sign-off's antenna check, ``make check-top-antenna``
+     - STATUS36
+   * - DR-37
+     - ``[frozen]`` exceptions named by pin match no change, because the clock-tree comparison reports the added sink by instance.
+     - minor
+     - The exceptions name the new port and the new register's instance.
+     - Sign-off's frozen check
+     - STATUS37
+   * - DR-38
+     - Clock-tree nets have the signal type CLOCK, so a scratch session that holds only SIGNAL nets leaves the tree free to be rerouted.
+     - minor
+     - The scratch session holds every net that the stage does not route, whatever its type, and the stage compares each held net's wiring before and after.
+     - The ECO stage's wiring comparison, sign-off's frozen ``nets_rerouted``
+     - STATUS38
+   * - DR-39
+     - The ``jtag_tdo`` row said the pin is low outside Shift-IR and Shift-DR, while it holds the last bit for half a period after the TAP leaves Shift and is low for half a period after it enters.
+     - minor
+     - The Interface row describes ``jtag_tdo`` by falling edges, as the section TDO and its enable does.
+     - ``test=tap_reset`` and ``test=bist`` on the patched bench, which check both outputs at every falling edge
+     - closed in the Interface chapter
+   * - DR-40
+     - After a TRST release the TAP reaches Run-Test/Idle at the third rising edge, or at the fourth if the release falls within the synchronizer's recovery time of the first, but one place said the third without the exception.
+     - minor
+     - The Interface text gives both cases.
+     - ``test=tap_reset`` on the patched bench (TMS low from the release)
+     - closed in the Interface chapter
+   * - DR-41
+     - The Integration chapter still said ``jtag_tdo`` cannot share a TDO line, and the port budget tables left out the new port.
+     - minor
+     - The Integration and Specification chapters describe the shared line through a three-state buffer enabled by ``jtag_tdo_en`` and give it the 2.24 ns of ``jtag_tdo``.
+     - None, a document change
+     - closed in the Integration and Specification chapters

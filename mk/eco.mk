@@ -49,3 +49,24 @@ $(TDO_ENABLE_WORK)/synth/1_2_yosys.v: $(TDO_ENABLE_WORK)/design.json flow/common
 
 .PHONY: eco-synth
 eco-synth: $(TDO_ENABLE_WORK)/synth/1_2_yosys.v
+
+# The ECO stage on release 1.1's top (eco/tdo_enable/eco.tcl), on a fixed
+# thread count, into variant VARIANT_eco2_ant_tdo, which ORFS then reports
+# and streams; the variant's synthesis netlist is the patched RTL's.
+TDO_ENABLE_THREADS ?= 4
+$(TOP_ECO)/6_final.odb: $(TOP_RELEASE)/6_final.odb $(TDO_ENABLE_WORK)/synth/1_2_yosys.v $(TOP_RESULTS)/settings.tcl \
+                        $(wildcard $(TDO_ENABLE)/*.tcl) $(TDO_ENABLE)/tdo_enable.sdc flow/beryl_rcmc/layers.tcl flow/beryl_rcmc/extract_rc.tcl
+	rm -rf $(TOP_ECO)
+	@mkdir -p $(TOP_ECO)
+	FLOW_SETTINGS=$(TOP_RESULTS)/settings.tcl ECO_DESIGN=$(TOP_RELEASE)/6_final.odb ECO_NETLIST=$(TDO_ENABLE_WORK)/synth/1_2_yosys.v \
+	  ECO_PORT=jtag_tdo_en ECO_REFERENCE_PORT=jtag_tdo ECO_NEIGHBOUR_PORT=jtag_tms ECO_SDC=$(TDO_ENABLE)/tdo_enable.sdc \
+	  ECO_ROUTE_TCL=flow/beryl_rcmc/layers.tcl ECO_EXTRACT_TCL=flow/beryl_rcmc/extract_rc.tcl ECO_RESULTS=$(TOP_ECO) \
+	  ECO_THREADS=$(TDO_ENABLE_THREADS) ECO_OPENROAD=$(OPENROAD) \
+	  $(OPENROAD) -exit -no_init -threads $(TDO_ENABLE_THREADS) $(TDO_ENABLE)/eco.tcl > $(TOP_ECO)/eco.log 2>&1; \
+	  status=$$?; grep -E 'FLW-10[0-9][0-9]|ERROR' $(TOP_ECO)/eco.log; exit $$status
+	cp $(TDO_ENABLE_WORK)/synth/1_2_yosys.v $(TDO_ENABLE_WORK)/synth/1_2_yosys.sdc $(TOP_ECO)/
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(TOP_ECO_VARIANT) NUM_CORES=$(NUM_CORES) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/beryl_rcmc/config.mk PARTITION_VIEWS=$(PARTITION_RESULTS) do-6_report do-gds
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO)/6_final.odb

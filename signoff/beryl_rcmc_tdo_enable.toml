@@ -164,5 +164,5 @@ reason = "BIST command held in the TAP, taken by the core only after the synchro
 [frozen]
 start = "build/flow/results/ihp-sg13g2/beryl_rcmc/$frozen/6_final.odb"
 keep = ["placement", "outline", "pins", "pin_order", "clock_tree"]
-except = ["jtag_tdo_en", "u_test.u_tap.jtag_tdo_en*"]
-reason = "jtag_tdo_en is the new output pin, placed between jtag_tdo and jtag_tms on the north edge, and u_test.u_tap.jtag_tdo_en is its register, a new sink of the inverted TCK that clocks jtag_tdo's register"
+except = ["jtag_tdo_en", "jtag_tms", "u_test.u_tap.jtag_tdo_en*"]
+reason = "jtag_tdo_en is the new output pin, placed between jtag_tdo and jtag_tms on the north edge, so jtag_tms, which does not move, now follows it in the pin order; u_test.u_tap.jtag_tdo_en is its register, a new sink of the inverted TCK that clocks jtag_tdo's register"
