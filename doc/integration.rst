@@ -214,7 +214,9 @@ A command issued while the core is in reset is lost and never answered, so the p
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels in ``build/handoff/``, from the released partition (``csa_eco``) and the released top (``csa2_eco2_ant``).
+``make handoff`` builds the views of both levels in ``build/handoff/``, from the partition's release ``base_eco2`` and release 1.2's top ``base_eco2_ant_tdo``.
+
+Release 1.2 changes the top's views only by the new output. The LEF has the pin ``jtag_tdo_en`` on Metal2 on the north edge at x 2123.52 um, between ``jtag_tdo`` and ``jtag_tms``, with its antenna areas. The Liberty views have the pin with its arc from the falling edge of ``jtag_tck``, as ``jtag_tdo`` has. The netlist has the new register, three gates, a fanout buffer and the port buffer, the SPEF their ten routed nets, and the SDC of each mode the port's output delay of 22.5 ns against TCK. The GDS is streamed from the ECO's database. The partition's views are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +242,8 @@ Each level's Liberty view was compared, port by port, with that level's own rout
 
 Known limitations
 -----------------
+
+Release 1.2 adds ``jtag_tdo_en`` by ECO on release 1.1's top. Its sign-off and the project's own checks ran on a development run, a clean rebuild of release 1.1 followed by the ECO (run record "Release 1.2: TDO output enable by ECO"), and no ``make signoff`` of release 1.2's commit has run from an empty ``build/``, so release 1.2 is not released. Its figures below are that run's.
 
 Release 1.1 (commit 4d5eaba) gives SIGNOFF PASS at both levels on the databases of one ``make signoff`` from a clean checkout of that commit (run record "Release 1.1 runs", section "Release run of commit 4d5eaba"): the partition's release ``base_eco2`` and the top's ``base_eco2_ant``. The kit's antenna deck made stricter and held to the kit's limit of 200 (``make check-top-antenna``) finds no marker on the top's released GDS, which holds the four partitions. The hand-off views and the IR and EM reports come from that run's databases. Release 1.0 (commit 31d6375) gave SIGNOFF PASS at both levels in one ``make signoff`` from a clean checkout (run record "Release 1.0 from a clean checkout"). The block still misses the targets below, which the project's own checks measure; each stands in the pending list of the sign-off configuration or in the project's own checks. Top-level timing figures rest on the partitions' abstract views and are estimates, and the project's flat timing of both levels passes at both corners in all four modes.
 

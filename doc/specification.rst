@@ -471,12 +471,13 @@ The frozen design stays as it is. ``rtl/``, ``tb/`` and the flow scripts of rele
 
 The ECO stage is a script on the top's release 1.1 database, run by make:
 
-#. The patched RTL is synthesized with the top's synthesis settings. The new register and the gates of its input cone are copied from that netlist into the database, and its leaf inputs are joined to the nets of the registers of the same names. The register's clock pin joins the net of the inverter that clocks the ``jtag_tdo`` register, so no clock-tree cell is added, and its reset pin joins the ``jtag_tdo`` register's reset net. A buffer drives the new port, as at every other output.
-#. The new cells are placed on free sites in the rows beside the TAP's registers, in place of fill cells. Every other cell is locked, so no start cell moves.
-#. The new pin is placed on the north edge in the test group, midway between ``jtag_tdo`` and ``jtag_tms``, on a routing track. No other pin moves.
-#. Only the new nets and the existing nets that gain a pin are routed. Every other net keeps its wires: in a scratch session read from the patched DEF, every other signal net is made special with its wires as special shapes, so that the router sees them as fixed metal, and the routed wiring of the changed nets is copied back into the database. The ECO rounds of release 1.1 route every net on a port or partition pin again (2,410 nets in the second top round for 3 changed nets), because the detailed router cannot read back the jogs of their pin access, and this stage avoids that.
-#. The new nets are checked for antennas, the gaps are filled with fill cells, and the database is reported and streamed to GDS as variant ``base_eco2_ant_tdo``, release 1.2's top.
+#. The patched RTL is synthesized with the top's synthesis settings. The new register and the gates of its input cone are copied from that netlist into the database under new names, and its leaf inputs are joined to the nets of the registers of the same names. The register's clock pin joins the net of the inverter that clocks the ``jtag_tdo`` register, so no clock-tree cell is added, and its reset pin joins the ``jtag_tdo`` register's reset net. A buffer drives the new port, as at every other output.
+#. A leaf net that the cone would take over the kit's fanout of 8 gets a buffer beside the new cells, which drives the cone's input and the old load nearest them.
+#. The new cells are placed on fill sites in the rows beside the TAP's registers, where their pins stay clear of other nets' Metal1 and Metal2, in place of the fill cells under them. Every other cell is locked, so no start cell moves.
+#. The new pin is placed on the north edge in the test group, on the routing track nearest the midpoint between ``jtag_tdo`` and ``jtag_tms``. No other pin moves.
+#. Only the new nets and the existing nets that gain a pin are routed. Every other net keeps its wires: in a scratch session read from the patched DEF, every other net is made special with its wires and the router's patches as special shapes, so that the router sees them as fixed metal, and the routed wiring of the changed nets is copied back into the database. The stage fails if any other net's wiring differs afterwards. The ECO rounds of release 1.1 route every net on a port or partition pin again (2,410 nets in the second top round for 3 changed nets), because the detailed router cannot read back the jogs of their pin access, and this stage avoids that.
+#. The routed nets are checked for antennas, the new paths for setup and hold and the routed nets for slew, capacitance and fanout. The gaps are filled with fill cells, and the database is reported and streamed to GDS as variant ``base_eco2_ant_tdo``, release 1.2's top.
 
 The new port's budget is that of ``jtag_tdo``, 45% of TCK, given in ``eco/tdo_enable/tdo_enable.sdc``, which every reader of the ECO'd top reads after ``constraints/beryl_rcmc.sdc``: the ECO stage's timing check, sign-off's four modes, flat timing, the views and the hand-off SDC. The frozen top's SDC stays as it is.
 
-The ECO has its own sign-off configuration, ``signoff/beryl_rcmc_tdo_enable.toml``, named ``beryl_rcmc_1_2``. It includes the top's limits, reads the patched RTL and testbench, and adds the new port's budget. Its ``[frozen]`` table starts from release 1.1's database and keeps placement, outline, pins and the clock tree. The new pin and the new register's clock pin are listed as exceptions. Its own goals are on the figures ``cells_added``, ``cells_moved`` (0) and ``nets_rerouted``, set from a trial of the stage on the rebuilt release 1.1 database.
+The ECO has its own sign-off configuration, ``signoff/beryl_rcmc_tdo_enable.toml``, named ``beryl_rcmc_1_2``. It includes the top's limits, reads the patched RTL and testbench, and adds the new port's budget. Its ``[frozen]`` table starts from release 1.1's database and keeps placement, outline, pins, pin order and the clock tree. The new pin, ``jtag_tms``, which now follows it in the pin order, and the new register, a new sink of the inverted TCK, are listed as exceptions. Its own goals, set from a trial of the stage on the rebuilt release 1.1 database, are at most 6 cells added, 0 cells moved and at most 10 nets rerouted.

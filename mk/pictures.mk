@@ -38,3 +38,22 @@ cell-count:
 	COUNT_PARTITION_PLACED=$(PARTITION_RESULTS)/3_place.odb COUNT_TOP_PLACED=$(COUNT_TOP_RESULTS)/3_place.odb \
 	  COUNT_PARTITION_FINAL=$(PARTITION_RELEASE)/6_final.odb COUNT_TOP_FINAL=$(COUNT_TOP_RESULTS)_eco2_ant_tdo/6_final.odb \
 	  $(OPENROAD) -exit -no_init scripts/cell_count.tcl
+
+# The TAP's corner of the strip before and after release 1.2's ECO, with the
+# ECO's cells and routed nets highlighted
+ECO_PICTURE_CELLS = u_test.u_tap.jtag_tdo$$_DFF_NN0_ u_test.u_tap.jtag_tdo_en$$_DFF_NN0_ tdo_enable_0 tdo_enable_1 tdo_enable_2 tdo_enable_3 output329
+ECO_PICTURE_NETS = jtag_tdo_en tdo_enable_net_0 tdo_enable_net_1 tdo_enable_net_2 tdo_enable_net_3 tdo_enable_net_4 net14446 \
+  u_test.u_tap.state\[13\] u_test.u_tap.state\[2\] u_test.u_tap.tap_rst_n
+
+define eco_picture
+	PICTURE_DESIGN=$(1)/6_final.odb PICTURE_PORT=jtag_tdo PICTURE_MARGIN=60 PICTURE_CELLS='$(ECO_PICTURE_CELLS)' \
+	  PICTURE_NETS='$(ECO_PICTURE_NETS)' PICTURE_RESOLUTION=0.1 PICTURE_FILE=$(PICTURES_WORK)/$(2)_tap.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -exit $(TDO_ENABLE)/picture.tcl
+	convert $(PICTURES_WORK)/$(2)_tap.png +dither -colors $(PICTURE_COLORS) -strip $(PICTURES)/beryl_rcmc_$(2)_tap.png
+endef
+
+.PHONY: pictures-eco
+pictures-eco:
+	@mkdir -p $(PICTURES_WORK)
+	$(call eco_picture,$(TOP_RELEASE),$(TOP_RELEASE_VARIANT))
+	$(call eco_picture,$(TOP_ECO),$(TOP_ECO_VARIANT))

@@ -166,3 +166,19 @@ start = "build/flow/results/ihp-sg13g2/beryl_rcmc/$frozen/6_final.odb"
 keep = ["placement", "outline", "pins", "pin_order", "clock_tree"]
 except = ["jtag_tdo_en", "jtag_tms", "u_test.u_tap.jtag_tdo_en*"]
 reason = "jtag_tdo_en is the new output pin, placed between jtag_tdo and jtag_tms on the north edge, so jtag_tms, which does not move, now follows it in the pin order; u_test.u_tap.jtag_tdo_en is its register, a new sink of the inverted TCK that clocks jtag_tdo's register"
+
+# the ECO's own targets, from the stage's trial on the rebuilt release 1.1
+# top: the register, three cone gates, a buffer that keeps state[2] within
+# the kit's fanout of 8, and the port buffer; the six new nets and the four
+# existing nets that gain a pin
+[[goal]]
+figure = "cells_added"
+max = 6
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 10

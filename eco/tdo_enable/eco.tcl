@@ -268,6 +268,45 @@ foreach gate [lsort -index 0 $gates] {
   }
   lappend new_cells $inst
 }
+# A leaf net that the cone takes over the kit's fanout of 8 gets a buffer
+# beside the new cells, which drives the cone's inputs and the old loads
+# nearest them, so that the leaf net keeps 8 (state[2] had 8 loads, and
+# sign-off read 9 on the first trial on release 1.1's top).
+lassign [$reference_register getLocation] near_x near_y
+dict for {name net} $net_map {
+  if {[string match "tdo_enable_net_*" [$net getName]] || [loads $net] <= 8} {
+    continue
+  }
+  set added {}
+  set old {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match "sg13g2_antenna*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[lsearch -exact $new_cells $inst] >= 0} {
+      lappend added $iterm
+    } else {
+      lassign [$inst getLocation] x y
+      lappend old [list [expr {abs($x - $near_x) + abs($y - $near_y)}] [$inst getName] $iterm]
+    }
+  }
+  set moved [expr {max(0, [loads $net] - 7 - [llength $added])}]
+  set old [lsort -integer -index 0 [lsort -index 1 $old]]
+  set gate_index [free_index tdo_enable_ $gate_index]
+  set relief [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] tdo_enable_$gate_index]
+  set relief_net [odb::dbNet_create $block [free_net_name tdo_enable_net_]]
+  [$relief findITerm A] connect $net
+  [$relief findITerm X] connect $relief_net
+  foreach iterm [concat $added [lmap item [lrange $old 0 [expr {$moved - 1}]] {lindex $item 2}]] {
+    $iterm disconnect
+    $iterm connect $relief_net
+  }
+  dict set net_map ${name}_relief $relief_net
+  lappend new_cells $relief
+  utl::info FLW 1053 "[$net getName] over the fanout limit: [$relief getName] drives [llength $added] new and $moved old loads ([join [lmap item [lrange $old 0 [expr {$moved - 1}]] {lindex $item 1}] {, }]), [loads $net] loads left"
+}
+
 set register_net [odb::dbNet_create $block [free_net_name tdo_enable_net_]]
 [$register findITerm $register_output] connect $register_net
 set buffer_index [free_index output [llength [$block getBTerms]]]
@@ -695,6 +734,8 @@ foreach {kind paths} [list \
 report_checks -to [get_ports $new_port] -path_delay max -scene slow -format full_clock_expanded -fields {slew cap} -digits 3
 report_checks -to [get_pins [$register getName]/D] -path_delay min -scene fast -format full_clock_expanded -fields {slew cap} -digits 3
 set limits_report $results/tdo_enable_limits.rpt
+# the kit's fanout limit, which the flow's constraints leave unset and sign-off holds every net to
+set_max_fanout 8 [current_design]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 -no_line_splits > $limits_report
 set file [open $limits_report]
 set limits_text [read $file]

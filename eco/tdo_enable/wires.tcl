@@ -169,11 +169,59 @@ proc encode_wire {net lines vias} {
   $encoder end
 }
 
+# The path iterator leaves out the router's patches, so they are placed from
+# the decoded wiring, on the layer that the path has reached.
+proc patch_boxes {lines} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set boxes {}
+  set layer ""
+  set x 0
+  set y 0
+  set points [dict create]
+  foreach line $lines {
+    switch [lindex $line 0] {
+      PATH {
+        set layer [lindex $line 1]
+      }
+      JUNCTION {
+        set layer [lindex $line 3]
+        lassign [dict get $points [lindex $line 1]] x y
+      }
+      SHORT - VWIRE {
+        set layer [lindex $line 2]
+        lassign [dict get $points [lindex $line 1]] x y
+      }
+      POINT - POINT_EXT {
+        lassign [lrange $line 1 2] x y
+        dict set points [lindex $line end] [list $x $y]
+      }
+      VIA - TECH_VIA {
+        set via [expr {[lindex $line 0] eq "VIA" ? [$block findVia [lindex $line 1]] : [$tech findVia [lindex $line 1]]}]
+        set bottom [[$via getBottomLayer] getName]
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+        dict set points [lindex $line end] [list $x $y]
+      }
+      RECT {
+        lassign [lrange $line 1 4] x0 y0 x1 y1
+        lappend boxes [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      }
+    }
+  }
+  return $boxes
+}
+
 # held net: its wire becomes special shapes, fixed metal for the router
 proc hold_net {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
+    set patches [patch_boxes [decode_wire $net]]
     set swire [odb::dbSWire_create $net ROUTED]
+    set tech [ord::get_db_tech]
+    foreach patch $patches {
+      lassign $patch layer x0 y0 x1 y1
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+    }
     set paths [odb::dbWirePathItr]
     $paths begin $wire
     set path [odb::dbWirePath]
