@@ -210,37 +210,37 @@ The plan was reviewed against the statement of work before design work began, by
      - moderate
      - ``signoff/beryl_rcmc_tdo_enable.toml`` restates every entry of the top's configuration. Only the name, ``design``, ``files.synth``, the modes' SDC lists, the new port's budget and ``[frozen]`` differ.
      - ``signoff validate``, the ECO's sign-off run
-     - STATUS33
+     - closed: sdc, crossings and equiv pass in run ``r12dev`` (``runs/release_1_2.rst``)
    * - DR-34
      - Gates and nets copied from the patched synthesis carry names such as ``_13457_`` that release 1.1's database may already hold, so an instance is not created or a net merges into an unrelated one.
      - moderate
      - Copied instances and nets get new names with the prefix ``tdo_enable_`` past any in use. Only the leaf nets are found by name, as the outputs of the registers of those names.
      - The ECO stage's log (cells and nets created), sign-off's equiv and lvs
-     - STATUS34
+     - closed: the new cells are ``tdo_enable_0`` to ``tdo_enable_3`` and ``output329``; equiv and lvs pass in run ``r12dev``
    * - DR-35
      - The new register's reset pin and the cone's inputs join existing nets. The TAP's reset tree holds about 60 flops, and a leaf net already at the kit's fanout of 8 would reach 9.
      - moderate
      - The stage reads every joined net's fanout, slew and capacitance after its reroute and stops on a violation.
      - The ECO stage's limit report, sign-off's electrical check
-     - STATUS35
+     - closed: the release trial read a fanout of 9 on ``u_test.u_tap.state[2]``; the stage now buffers it, and electrical passes 37 of 37 in run ``r12dev``
    * - DR-36
      - Only the new nets are checked for antennas, but the clock, reset and state nets that gain a pin are routed again too.
      - moderate
      - Every net that the stage routes is checked with ``check_antennas``, and the strict deck reads release 1.2's GDS.
      - The ECO stage's antenna count, sign-off's antenna check, ``make check-top-antenna``
-     - STATUS36
+     - closed: 0 violations on the 10 routed nets, sign-off's antenna check passes and the strict deck finds 0 markers over 200 in run ``r12dev``
    * - DR-37
      - ``[frozen]`` exceptions named by pin match no change, because the clock-tree comparison reports the added sink by instance.
      - minor
      - The exceptions name the new port and the new register's instance.
      - Sign-off's frozen check
-     - STATUS37
+     - closed: ``[frozen]`` passes 6 of 6 in run ``r12dev``
    * - DR-38
      - Clock-tree nets have the signal type CLOCK, so a scratch session that holds only SIGNAL nets leaves the tree free to be rerouted.
      - minor
      - The scratch session holds every net that the stage does not route, whatever its type, and the stage compares each held net's wiring before and after.
      - The ECO stage's wiring comparison, sign-off's frozen ``nets_rerouted``
-     - STATUS38
+     - closed: the stage finds every other net's wiring unchanged, and ``nets_rerouted`` is 10 in run ``r12dev``
    * - DR-39
      - The ``jtag_tdo`` row said the pin is low outside Shift-IR and Shift-DR, while it holds the last bit for half a period after the TAP leaves Shift and is low for half a period after it enters.
      - minor

@@ -542,3 +542,53 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0 (sign-off drc passes)
      - 529,730
      - Release 1.1 runs
+   * - rebuild of release 1.1 (commit 8d73acd, ``base_eco2``)
+     - ``rcmc_partition``
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS; every recorded figure of release 1.1 repeated
+     - +0.048
+     - 0.00
+     - +0.044
+     - 
+     - 0 (sign-off drc passes)
+     - 337,849
+     - Release 1.2: TDO output enable by ECO
+   * - rebuild of release 1.1 (commit 8d73acd, ``base_eco2_ant``)
+     - ``beryl_rcmc``
+     - same run; SIGNOFF PASS; strict deck 0 markers
+     - +0.067
+     - 0.00
+     - +0.030
+     - 
+     - 0 (sign-off drc passes)
+     - 529,730
+     - Release 1.2: TDO output enable by ECO
+   * - ECO trial on ``base`` (``base_tdo``)
+     - ``beryl_rcmc``
+     - ECO stage; frozen passes, routing 8 min-area and 1 spacing fault from lost router patches
+     - 
+     - 
+     - 
+     - 
+     - 9 (sign-off routing)
+     - 
+     - Release 1.2: TDO output enable by ECO
+   * - ECO trial on ``base_eco2_ant``
+     - ``beryl_rcmc``
+     - ECO stage and full sign-off; 29 passed, electrical fails (fanout 9 on ``state[2]``)
+     - +0.067
+     - 0.00
+     - +0.030
+     - 
+     - 0 (sign-off drc passes)
+     - 529,800
+     - Release 1.2: TDO output enable by ECO
+   * - ``r12dev`` (``base_eco2_ant_tdo``), release 1.2's top
+     - ``beryl_rcmc``
+     - ECO stage on the rebuild; SIGNOFF PASS (30 passed); strict deck 0 markers; own checks, hand-off and ir-em pass
+     - +0.067
+     - 0.00
+     - +0.030
+     - 
+     - 0 (sign-off drc passes)
+     - 529,810
+     - Release 1.2: TDO output enable by ECO
