@@ -259,3 +259,27 @@ The plan was reviewed against the statement of work before design work began, by
      - The Integration and Specification chapters describe the shared line through a three-state buffer enabled by ``jtag_tdo_en`` and give it the 2.24 ns of ``jtag_tdo``.
      - None, a document change
      - closed in the Integration and Specification chapters
+   * - DR-42
+     - The TAP cleared its outstanding command only while a synchronizer of the core reset on TCK showed the reset, so a core reset that started and ended between two TCK edges (always with TCK stopped, often below about 10 MHz) left the command outstanding, and every later ``MBIST_CTRL`` start was ignored until a TAP reset. Releases up to 1.2 have this fault.
+     - major
+     - Release 1.3 (ECO): the core toggles ``lost_toggle`` once for each command that a core reset ends without an answer, and the TAP clears its outstanding command on each change. The TAP's synchronizer of the core reset is removed.
+     - ``test=bist_core_reset`` on release 1.3's patched bench: a run cut and a command lost, each with TCK stopped and at 1 MHz, and a control at 20 MHz; the four cases fail on release 1.2's RTL
+     - open until release 1.3's layout is signed off
+   * - DR-43
+     - The Specification said that the testbench checks the 12 cycles from a bank's window read to the gate's second output beat, but no check counted them. Sign-off's bench may not reach inside the design, and its netlist simulations keep neither the sequencers nor the merger.
+     - minor
+     - Release 1.3's patched bench carries a probe, built only by the project's own check ``make check-window-latency`` on RTL; every run reads 12 cycles, and a merger with one more register fails it at 13.
+     - ``make check-window-latency`` and its bad case; not measured on a netlist
+     - closed on RTL; the netlists are not measured
+   * - DR-44
+     - The section Timing of a partition says that gate 0 is issued 13 cycles after ``grp_start`` reaches the partition's pin; a partition simulation with stand-in SRAM models gave 11 from the pin, 13 counting from the distributor's group decision.
+     - minor
+     - None yet.
+     - A partition simulation with the kit's SRAM models
+     - open
+   * - DR-45
+     - The AXI4-Lite write address and data rows say the readies rise only while both valids are high, but they rise in the cycle after both valids were high, the same fault as the read row had.
+     - minor
+     - None yet.
+     - None, a document change
+     - open

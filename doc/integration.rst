@@ -139,7 +139,7 @@ Table loading
 
 Coefficient and sine/cosine tables and ``LINE_LEN`` can be written only while the engine is stopped (``CTRL.RUN`` at 0 and ``STATUS.IDLE`` at 1). After power-up, after memory BIST has set ``STATUS.TBL_STALE``, after a core reset during BIST, and after scan test, the tables are loaded in this order:
 
-#. Clear ``CTRL.RUN`` and wait for ``STATUS.IDLE``. The lines of a group that was not closed stay in the slots and keep ``STATUS.IDLE`` at 0, so the last frame must end with ``in_eof`` before the engine is stopped.
+#. Clear ``CTRL.RUN`` and wait for ``STATUS.IDLE``. The lines of a group that was not closed stay in the slots and keep ``STATUS.IDLE`` at 0, so the last frame must end with ``in_eof`` before the engine is stopped. A beat with ``in_first`` that ends an open line while ``CTRL.RUN`` is 0 is held at the input. Such a beat keeps ``STATUS.IDLE`` at 0 until ``CTRL.RUN`` is set.
 #. Write ``LINE_LEN`` if it differs from 1,024.
 #. Write the 256 coefficient entries and the 512 sine/cosine entries. Each write goes to the copies of all four partitions.
 #. Write parameter words A and B for every bin that the next frame uses.
@@ -209,7 +209,7 @@ BIST runs March C- on every SRAM at the functional clock, one group at a time, w
 #. Load the instruction ``MBIST_STATUS`` (1001) and capture it until bit 0 (done) is set. Bit 1 reports a refused command, bit 2 any failure, and the higher bits the failing SRAM. The TAP must not pass through Test-Logic-Reset before done is seen.
 #. Load the tables of the groups that were tested, as above, before setting ``CTRL.RUN``.
 
-A command issued while the core is in reset is lost and never answered, so the polling loop needs a time-out longer than the run time given in the Interface chapter, section Memory BIST. Memory BIST on every SRAM passes in sign-off's gate-level simulation of the final netlists of both levels.
+A command issued while the core is in reset is lost and never answered, and so is a run that a core reset cuts, so the polling loop needs a time-out longer than the run time given in the Interface chapter, section Memory BIST. After the time-out, software sends the command again. From release 1.3 the TAP takes that command whatever TCK did during the reset. In releases up to 1.2 it ignores every ``MBIST_CTRL`` start after a core reset that began and ended between two rising edges of TCK, which always happens while TCK is stopped, until the TAP passes through Test-Logic-Reset, so software for those releases resets the TAP (five TCK cycles with TMS high, or ``jtag_trst_n``) before it sends the command again. Memory BIST on every SRAM passes in sign-off's gate-level simulation of the final netlists of both levels.
 
 Hand-off views
 --------------

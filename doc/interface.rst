@@ -93,7 +93,7 @@ All ports are synchronous to ``clk`` (SDC clock ``core_clk``) unless the table s
    * - ``in_valid``
      - in
      - 1
-     - Beat valid.
+     - Beat valid. A beat that has not been taken may be withdrawn or changed.
    * - ``in_ready``
      - out
      - 1
@@ -149,7 +149,7 @@ All ports are synchronous to ``clk`` (SDC clock ``core_clk``) unless the table s
    * - ``s_axi_araddr``, ``s_axi_arvalid``, ``s_axi_arready``
      - in, in, out
      - 16, 1, 1
-     - Read address. ``s_axi_arprot`` is not present. ``s_axi_arready`` rises for one cycle, and only while no write is offered.
+     - Read address. ``s_axi_arprot`` is not present. ``s_axi_arready`` rises for one cycle, and only if no write was offered in the cycle before.
    * - ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``, ``s_axi_rready``
      - out, out, out, in
      - 32, 2, 1, 1
@@ -182,7 +182,7 @@ Input stream
 
 A line is a sequence of beats from one with ``in_first`` to one with ``in_last``. Normally a line has ``LINE_LEN``/2 beats. The distributor deals lines round robin. The n-th line after the start of a frame goes to partition n mod 4, and lines 4k to 4k+3 form group k.
 
-``in_ready`` is high when the engine runs (``CTRL.RUN`` is 1), no memory BIST owns the SRAMs, the core is out of reset, and the beat can be taken. Inside a line that is always the case. Between lines it needs a free fill slot in the partition that gets the next line. ``in_ready`` is low in the cycle after each line ends (after a beat with ``in_last``, or after a beat whose ``in_first`` ends a line), because the next partition's slot is looked up in that cycle. Clearing ``CTRL.RUN`` takes effect at the next line boundary, so a line is never cut by it. A first beat that ends a line while ``CTRL.RUN`` is 0 is held until ``CTRL.RUN`` is set again.
+``in_ready`` is high when the engine runs (``CTRL.RUN`` is 1), no memory BIST owns the SRAMs, the core is out of reset, and the beat can be taken. Inside a line that is always the case. Between lines it needs a free fill slot in the partition that gets the next line. ``in_ready`` is low in the cycle after each line ends (after a beat with ``in_last``, or after a beat whose ``in_first`` ends a line), because the next partition's slot is looked up in that cycle. Clearing ``CTRL.RUN`` takes effect at the next line boundary, so a line is never cut by it. A first beat that ends a line while ``CTRL.RUN`` is 0 is held until ``CTRL.RUN`` is set again. Such a beat keeps ``STATUS.IDLE`` at 0 until ``CTRL.RUN`` is set.
 
 .. list-table:: Irregular lines
    :header-rows: 1
@@ -227,7 +227,7 @@ Processing
 Per-bin parameters
 ~~~~~~~~~~~~~~~~~~
 
-Each bin has a 64-bit word in parameter SRAM A and one in parameter SRAM B. The distributor reads both once per line, at the line's bin, when the line's first beat is dealt, and sends them to the partition with the line. They belong to that line's slot, so a partition reading one line and filling the next keeps two sets.
+Each bin has a 64-bit word in parameter SRAM A and one in parameter SRAM B. The distributor reads both once per line, at the line's bin, when the line's first beat is dealt. A write whose response has come before a line's first beat is accepted reaches that line. A write whose address is taken in the cycle of that beat or later does not, unless that beat is held. The distributor sends the two words to the partition with the line, and they belong to that line's slot, so a partition reading one line and filling the next keeps two sets.
 
 .. list-table:: Parameter words
    :header-rows: 1
@@ -269,14 +269,14 @@ For range gate g of a line (g = 0 to ``LINE_LEN``-1), with exact integer arithme
 
 ``>>`` is an arithmetic shift (floor), and ``sat16`` limits to -32768 and 32767. ``TAPS`` is 6 (``rcmc_pkg``), so word 2p holds taps 0 to 2 and word 2p+1 taps 3 to 5. No intermediate result is rounded or limited before the two steps that say so.
 
-The partition holds the position in 24 bits (11 signed integer bits, 13 fraction bits), which wraps once it passes 1023.9999 samples. The window's fetch address is counted separately, one word at a time, in 11 bits that do not wrap within a line, and every word at or past the line's end reads as zero. The result therefore equals the exact arithmetic above even after the position wraps (start 100, step 2.0 and ``LINE_LEN`` 1024 give zeros from gate 464 on).
+The partition holds the position in 24 bits (11 signed integer bits, 13 fraction bits), which wraps once it passes 1023.9999 samples. The window's fetch address is counted separately, one word at a time, in 11 bits that do not wrap within a line, and every word at or past the line's end reads as zero. The result therefore equals the exact arithmetic above even after the position wraps. With start 100, step 2.0 and ``LINE_LEN`` 1024, for example, gate g reads around sample n = 100 + 2g. Its window, samples n-2 to n+3, first lies wholly at or past sample 1024 at gate 463, so that gate and every later one give zeros.
 
 Timing of a partition
 ~~~~~~~~~~~~~~~~~~~~~
 
 A range gate takes exactly two cycles. The word that the next gate needs, if any, is read from its bank in the first cycle of the current gate, or in its second cycle if a fill write to the same bank took the first. Fill writes alternate banks, so the second try always succeeds and no gate is lost to fill writes. Before gate 0 the window is preloaded. The preload always takes its worst case, one refused read per word, so gate 0 is issued exactly 13 cycles after ``grp_start`` reaches the partition's pin and all four partitions issue their gates in step.
 
-A partition starts a gate only while it holds a credit for an entry of its skew FIFO at the top. From the clock edge at which a bank takes a gate's window read to the edge that launches the gate's second output beat there are at most 12 cycles, with the FIFOs empty and credits available. From the accepted beat with ``in_last`` of a group's fourth line to the group's first output beat there are at most 40 cycles, when the previous group has finished and credits are available.
+A partition starts a gate only while it holds a credit for an entry of its skew FIFO at the top. From the clock edge at which a bank takes a gate's window read to the edge that launches the gate's second output beat there are at most 12 cycles, with the FIFOs empty and credits available. From the accepted beat with ``in_last`` of a group's fourth line, or of the line that carries ``in_eof``, to the group's first output beat there are at most 40 cycles, when the previous group has finished and credits are available.
 
 Groups
 ~~~~~~
@@ -286,7 +286,7 @@ Each partition has two line slots, one being read and one being filled. A group 
 Registers
 ---------
 
-Byte addresses on the AXI4-Lite port. Every access is 32 bits wide at an aligned address. A write with ``s_axi_wstrb`` other than 4'hF, or to ``ID``, ends with SLVERR and changes nothing. An unmapped or unaligned address ends with DECERR, and its read data is 0.
+Byte addresses on the AXI4-Lite port. Every access is 32 bits wide at an aligned address. A write with ``s_axi_wstrb`` other than 4'hF, or to ``ID``, ends with SLVERR and changes nothing. An unmapped or unaligned address ends with DECERR, whatever the strobes, and its read data is 0. Bits that a register does not define read as 0 and are ignored on writes, except in the check of a ``LINE_LEN`` write.
 
 .. list-table:: Control registers
    :header-rows: 1
@@ -309,13 +309,13 @@ Byte addresses on the AXI4-Lite port. Every access is 32 bits wide at an aligned
    * - 0x0008
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x1
      - See the next table.
    * - 0x000C
      - ``LINE_LEN``
      - RW
      - 1024
-     - Bits 10:0, range gates per group and samples per line. Even, 16 to 1024. A write of another value, or any write while ``RUN`` is 1 or ``STATUS.IDLE`` is 0, ends with SLVERR and changes nothing. It can be written while memory BIST runs.
+     - Bits 10:0, range gates per group and samples per line. A write whose 32-bit value is not an even number from 16 to 1024, or any write while ``RUN`` is 1 or ``STATUS.IDLE`` is 0, ends with SLVERR and changes nothing. It can be written while memory BIST runs.
    * - 0x0010
      - ``TBL_SEL``
      - RW
@@ -332,7 +332,7 @@ Byte addresses on the AXI4-Lite port. Every access is 32 bits wide at an aligned
    * - 0
      - ``IDLE``
      - RO
-     - No line is held in any slot, no group is being read, the skew FIFOs are empty and no beat is waiting for a credit. It does not fall while memory BIST runs.
+     - No accepted beat waits at the input, no line is held in any slot, no group is being read, the skew FIFOs are empty and no beat is waiting for a credit. It does not fall while memory BIST runs.
    * - 1
      - ``BIST_BUSY``
      - RO
@@ -340,7 +340,7 @@ Byte addresses on the AXI4-Lite port. Every access is 32 bits wide at an aligned
    * - 8
      - ``SHORT_LINE``
      - W1C
-     - A line ended before ``LINE_LEN``/2 beats.
+     - A line ended before ``LINE_LEN``/2 beats, or was ended by ``in_first``.
    * - 9
      - ``LONG_LINE``
      - W1C
@@ -354,7 +354,7 @@ Byte addresses on the AXI4-Lite port. Every access is 32 bits wide at an aligned
      - W1C
      - A memory BIST run has ended or been aborted by the TAP, so the tables of the tested groups hold test patterns until rewritten.
 
-Writing ones to bits 11:8 of ``STATUS`` clears them, and the other bits of the write are ignored. An event in the same cycle as the clear sets its bit again.
+Each bit follows its event within 8 cycles of ``clk``, and ``BIST_BUSY`` rises within 8 cycles of the TCK edge that leaves Update-DR. Writing ones to bits 11:8 of ``STATUS`` clears them, and the other bits of the write are ignored. An event in the same cycle as the clear sets its bit again.
 
 .. list-table:: Table windows
    :header-rows: 1
@@ -413,7 +413,7 @@ Where requests meet
    * - TAP enters Test-Logic-Reset (by ``jtag_trst_n`` or by TMS) while BIST runs
      - BIST stops through its exit sequence. The run is not reported, the slots are cleared and ``STATUS.TBL_STALE`` is set.
    * - Core reset while BIST runs
-     - BIST stops through its exit sequence and the command is never answered. The reset clears ``STATUS``, so ``TBL_STALE`` is not set, although the SRAMs of the groups already reached hold test patterns.
+     - BIST stops through its exit sequence. The reset ends the command, which is never answered, and a new command can be sent whatever TCK does during the reset (section Resets). The reset clears ``STATUS``, so ``TBL_STALE`` is not set, although the SRAMs of the groups already reached hold test patterns.
    * - ``in_eof`` on line 4k+j, j < 3, with the next frame's lines following at once
      - Partitions j+1 to 3 take their empty lines at once. The next line goes to partition 0 and waits, with ``in_ready`` low, until group k starts and frees that partition's fill slot. No beat of the next frame enters group k.
    * - ``in_eof`` on a line that completes its group
@@ -427,7 +427,7 @@ Where requests meet
    * - ``tbl_req`` at a partition while it reads a group
      - The table access takes the coefficient or sine/cosine SRAM, and the gate in flight reads a wrong entry. The top never does this, because it refuses table access unless the engine is stopped.
    * - AXI4-Lite write and read presented in the same cycle
-     - The write goes first. A read is not taken while ``s_axi_awvalid`` or ``s_axi_wvalid`` is high.
+     - The write goes first. A read offered alone in the cycle before is taken first, even when a write is offered in the cycle of its ``s_axi_arready``.
    * - Low-word write of one wide entry between the low-word and high-word writes of another
      - The high-word write stores the last low word written, which belongs to the other entry.
    * - ``out_credit`` in the cycle in which a beat is sent
@@ -454,13 +454,17 @@ Each clock domain has its own reset, and no port accepts a transfer while the lo
    * - Reset alone
      - Effect
    * - ``rst_n`` (core)
-     - Clears the distributor, the partitions' slots and pipelines, the skew FIFOs, the merger, the credit counter, the staging register and every register (``CTRL``, ``STATUS``, ``LINE_LEN``, ``TBL_SEL``). ``in_ready``, ``out_valid``, ``out_link`` and the AXI4-Lite ``awready``, ``wready`` and ``arready`` are low while it lasts. An AXI4-Lite transaction that it cuts off completes with SLVERR. The SRAM contents are kept, except that a table write cut off may or may not have been done, and that a BIST run cut off leaves test patterns (see Where requests meet). ``MBIST_STATUS`` keeps the last answer. After the release the distributor waits for ``in_first``.
+     - Clears the distributor, the partitions' slots and pipelines, the skew FIFOs, the merger, the credit counter and the staging register, and returns every register (``CTRL``, ``STATUS``, ``LINE_LEN``, ``TBL_SEL``) to its reset value. ``in_ready``, ``out_valid``, ``out_link`` and the AXI4-Lite ``awready``, ``wready`` and ``arready`` are low while it lasts. An AXI4-Lite transaction that it cuts off completes with SLVERR. The SRAM contents are kept, except that a table write cut off may or may not have been done, and that a BIST run cut off leaves test patterns (see Where requests meet). ``MBIST_STATUS`` keeps the last answer. After the release the distributor waits for ``in_first``.
    * - ``axi_aresetn``
      - Clears the AXI4-Lite slave and the core-side request and response stage. A transaction in flight gets no response. A write that had reached the core-side stage is done, and one that had not is dropped. The registers, tables and the data path keep running.
    * - ``jtag_trst_n``
      - Resets the TAP to Test-Logic-Reset with IDCODE selected, clears ``MBIST_STATUS`` and holds ``jtag_tdo`` and ``jtag_tdo_en`` low. A running BIST is aborted through the same exit sequence as its completion, so the SRAMs see no access in the cycle before and after ``A_BIST_EN`` falls. The status of the aborted run is not reported. Test-Logic-Reset reached by TMS has the same effect.
 
-The TAP and the core pass commands and results by a toggle with held data. After its own reset, each side takes the other side's toggle as it stands, once it has settled, before acting on a change, and a change caused by the other side's reset is ignored. A BIST command issued during a core reset is therefore lost, and a core reset after a finished BIST never starts another. A command also counts as issued during the reset when ``rst_n`` is asserted before the second rising edge of ``clk`` after the TCK edge that leaves Update-DR, because it reaches the core after the reset. If ``rst_n`` is asserted after that edge, the command is taken, so a refusal is answered and an accepted run is stopped without a response.
+The TAP and the core pass commands and results by a toggle with held data. After its own reset, each side takes the other side's toggle as it stands, once it has settled, before acting on a change, and a change caused by the other side's reset is ignored. A core reset after a finished BIST therefore never starts another.
+
+The core judges a BIST command's start conditions at the fourth rising edge of ``clk`` after the TCK edge that leaves Update-DR. A command counts as issued during a core reset when ``rst_n`` is asserted before the second of these edges, because it then reaches the core after the reset, and when its TCK edge comes while ``rst_n`` is low or before the fourth rising edge of ``clk`` after ``rst_n`` rises. If ``rst_n`` is asserted after the second edge and before the fourth, the command is refused, because the core does not count the engine as stopped from the moment ``rst_n`` is asserted, and the refusal is answered. A refusal judged before the reset is answered as well.
+
+A core reset ends an outstanding command that was issued during the reset or has started a run, and a run that it cuts off stops through its exit sequence. That command is never answered, and the next ``MBIST_CTRL`` Update-DR with start sends a new one, whatever TCK does during the reset, if it leaves Update-DR at the fifth rising edge of TCK after ``rst_n`` is asserted or later.
 
 Flops that drive SRAM inputs, and the core-side AXI4-Lite request stage, are cleared on a clock edge after reset assertion rather than asynchronously, and the SRAM enables go low first, so an asynchronous reset never changes an SRAM address or data pin while an access is enabled. The BIST sequencer has no asynchronous reset and is forced idle after six cycles of the synchronized core reset, which sets the minimum width of ``rst_n`` given in the Integration chapter.
 
@@ -538,7 +542,7 @@ TDO and its enable
 
 The output budget of ``jtag_tdo_en`` is that of ``jtag_tdo``, 45% of the TCK period, so it reaches its pin within 2.5 ns of the falling edge at 20 MHz. A chip that ties several TAPs to one TDO line drives the line's three-state buffer from ``jtag_tdo_en`` and its data from ``jtag_tdo``. A chain that leaves ``jtag_tdo_en`` unconnected sees ``jtag_tdo`` exactly as in release 1.1.
 
-``MBIST_CTRL`` holds the group mask in bits 2:0 and start in bit 3. Capture-DR loads the held value. Update-DR stores the shifted value, and with bit 3 set it sends a command, which the core answers once, by a refusal or by the result at the end of the run. A mask of 0 is refused. The TAP must stay out of Test-Logic-Reset until the answer has come.
+``MBIST_CTRL`` holds the group mask in bits 2:0 and start in bit 3. Capture-DR loads the held value. The held value is 0 after a TAP reset. Update-DR stores the shifted value, and with bit 3 set it sends a command, which the core answers once, by a refusal or by the result at the end of the run. A mask of 0 is refused. The TAP must stay out of Test-Logic-Reset until the answer has come.
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1

@@ -64,6 +64,32 @@ Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on all three clocks in
 
 Between ``tck`` and ``core_clk``, data is held in registers and qualified by a toggle that crosses through a two-flop synchronizer (``rcmc_sync``). The held data is bounded by ``set_max_delay`` of one period of the receiving clock, because it must be stable before the synchronized toggle is used two edges later. Each timing exception carries its reason in the constraints.
 
+.. list-table:: Crossings between ``tck`` and ``core_clk``
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Crossing
+     - Use
+   * - ``command_toggle``, with ``command_mask`` held
+     - TAP
+     - Toggle, two flops on ``clk``
+     - A BIST command from ``MBIST_CTRL``
+   * - ``answer_toggle``, with ``answer_refused``, ``answer_fail`` and ``answer_flags`` held
+     - Core
+     - Toggle, two flops on TCK
+     - The answer to a command, a refusal or the result of a run
+   * - ``lost_toggle``
+     - Core
+     - Toggle, two flops on TCK
+     - The end of a command that a core reset cut off without an answer, which clears the TAP's outstanding command
+   * - ``tap_reset``
+     - TAP
+     - Level, two flops on ``clk``
+     - Test-Logic-Reset, which aborts a run
+
+The TAP has no synchronizer of the core reset, because a core reset that starts and ends between two TCK edges, as every reset does while TCK is stopped, would pass it unseen and leave a command outstanding. The core reports instead each command that a core reset ends, by a change of ``lost_toggle`` (section Resets).
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -152,7 +178,7 @@ Each domain has its own active-low reset, asserted asynchronously and released t
      - ``tck``
      - TAP
 
-The effect of each reset alone is specified in the Interface chapter, section Resets. Two structures support it. First, the flops that drive SRAM inputs and the core-side AXI4-Lite request stage are cleared on a clock edge after the reset is asserted, with the SRAM enables cleared first, so an asynchronous reset cannot move an address or data pin while an access is enabled (DR-23). The clock must therefore run while a reset is asserted. Second, the TAP and the core exchange commands and results by toggles with held data. After its own reset, each side takes the other side's settled toggle as its previous value and ignores a change caused by the other side's reset, so a core reset after a finished BIST does not start another and a TAP reset does not make an old result look new (DR-20).
+The effect of each reset alone is specified in the Interface chapter, section Resets. Two structures support it. First, the flops that drive SRAM inputs and the core-side AXI4-Lite request stage are cleared on a clock edge after the reset is asserted, with the SRAM enables cleared first, so an asynchronous reset cannot move an address or data pin while an access is enabled (DR-23). The clock must therefore run while a reset is asserted. Second, the TAP and the core exchange commands and results by toggles with held data. After its own reset, each side takes the other side's settled toggle as its previous value and ignores a change caused by the other side's reset, so a core reset after a finished BIST does not start another and a TAP reset does not make an old result look new (DR-20). A third toggle, ``lost_toggle``, goes from the core to the TAP. The core changes it once for each command that a core reset ends without an answer, which is a command whose toggle arrives while the core is in reset or settling from it, or an accepted run that the reset cuts, and the TAP clears its outstanding command on each change, so a new command can follow whatever TCK does during the reset.
 
 Memories
 --------
@@ -279,7 +305,7 @@ A partition issues a gate only while it holds a credit for an entry of its skew 
 Throughput
 ----------
 
-The input and output streams each carry one beat of two samples per cycle, so a group of four lines of 1,024 samples takes 2,048 cycles at each end. The group period is 2,048 cycles plus the group-start handshake and the window preload, which takes at most 12 cycles. The specification's floor is 1.9 samples per cycle, measured by the sustained workload of the testbench. At ``LINE_LEN`` = 1,024 it allows 4,096 / 1.9 - 2,048 = 107 cycles of overhead per group. An overhead of 20 cycles gives 4,096 / 2,068 = 1.98 samples per cycle.
+The input and output streams each carry one beat of two samples per cycle, so a group of four lines of 1,024 samples takes 2,048 cycles at each end. The group period is 2,048 cycles plus the group-start handshake and the window preload, which take 14 cycles (a group period of 2,062 cycles at ``LINE_LEN`` 1,024). The specification's floor is 1.9 samples per cycle, measured by the sustained workload of the testbench. At ``LINE_LEN`` = 1,024 it allows 4,096 / 1.9 - 2,048 = 107 cycles of overhead per group. The 14 cycles give 4,096 / 2,062 = 1.986 samples per cycle.
 
 Floorplan
 ---------
@@ -452,7 +478,7 @@ Memory BIST
 
 The BIST controller at the top runs March C- over the SRAMs' BIST ports, one group at a time, and each partition compares its reads locally and keeps a sticky fail flag per SRAM. March C- makes ten accesses per word, so a group of 512-word SRAMs takes at least 5,120 cycles. The groups, the start conditions and the status bits are given in the Interface chapter, section Memory BIST.
 
-A start is accepted only while the engine is stopped and its slots are empty. While BIST owns the SRAMs the input stream is not ready, no output beat is sent and table accesses end with SLVERR. Entry and exit leave the functional and BIST enables idle in the cycle before and after ``A_BIST_EN`` changes, as the macro's datasheet requires, and a TAP reset aborts a run through the same exit sequence. After BIST the slots are cleared as by a core reset and the tables are marked stale until they are rewritten. BIST must pass on every SRAM in simulation of the final netlist.
+A start is accepted only while the engine is stopped and its slots are empty. While BIST owns the SRAMs the input stream is not ready, no output beat is sent and table accesses end with SLVERR. Entry and exit leave the functional and BIST enables idle in the cycle before and after ``A_BIST_EN`` changes, as the macro's datasheet requires, and a TAP reset aborts a run through the same exit sequence. After BIST the slots are cleared as by a core reset, and ``STATUS.TBL_STALE`` is set until software clears it or a core reset clears ``STATUS``. Rewriting the tables does not clear it. BIST must pass on every SRAM in simulation of the final netlist.
 
 Test access port
 ~~~~~~~~~~~~~~~~
