@@ -5,8 +5,8 @@ SIGNOFF_OUT ?= build/signoff
 
 # a whole sign-off run's netlists; a placed database (.odb) serves too
 PARTITION_NETLIST ?= $(SIGNOFF_OUT)/rcmc_partition/layout/final.v
-# the top's is release 1.2's ECO
-TOP_NETLIST ?= $(SIGNOFF_OUT)/$(TOP_ECO_NAME)/layout/final.v
+# the top's is release 1.3's ECO
+TOP_NETLIST ?= $(SIGNOFF_OUT)/$(TOP_BIST_NAME)/layout/final.v
 
 # scan shift through every chain
 .PHONY: check-scan-shift check-scan-shift-partition check-scan-shift-top
@@ -16,17 +16,20 @@ check-scan-shift-partition:
 	$(PYTHON) scripts/scan_shift.py --level rcmc_partition --netlist $(PARTITION_NETLIST) \
 	  --work $(CHECKS_WORK)/scan_shift/rcmc_partition
 
+# release 1.3's ECO adds two core-clock registers after the chains were stitched
+TOP_OFF_CHAIN = --off-chain "lost-command toggle" 'u_test\.u_mbist\.(lost_toggle|owed).*' \
+  "added by release 1.3's ECO to the frozen layout, whose chains are not stitched again"
 check-scan-shift-top:
 	$(PYTHON) scripts/scan_shift.py --level beryl_rcmc --netlist $(TOP_NETLIST) --partition $(PARTITION_NETLIST) \
-	  --work $(CHECKS_WORK)/scan_shift/beryl_rcmc
+	  $(TOP_OFF_CHAIN) --work $(CHECKS_WORK)/scan_shift/beryl_rcmc
 
 # control outputs known after reset, in the RTL and in the netlists
 .PHONY: check-reset-xcheck check-reset-xcheck-rtl check-reset-xcheck-netlist
 check-reset-xcheck: check-reset-xcheck-rtl check-reset-xcheck-netlist
 
-# release 1.2: the patched RTL and the ECO's netlist, with the TDO output enable
-check-reset-xcheck-rtl: eco-sources
-	$(PYTHON) scripts/reset_xcheck.py --design $(TDO_ENABLE_WORK)/design.json --extra-outputs jtag_tdo_en \
+# release 1.3: the patched RTL and the ECO's netlist, with the TDO output enable
+check-reset-xcheck-rtl: bist-reset-sources
+	$(PYTHON) scripts/reset_xcheck.py --design $(BIST_RESET_WORK)/design.json --extra-outputs jtag_tdo_en \
 	  --work $(CHECKS_WORK)/reset_xcheck/rtl
 
 check-reset-xcheck-netlist:
@@ -37,6 +40,17 @@ check-reset-xcheck-netlist:
 .PHONY: check-reset-xcheck-frozen
 check-reset-xcheck-frozen:
 	$(PYTHON) scripts/reset_xcheck.py --work $(CHECKS_WORK)/reset_xcheck/frozen
+
+# Window read to output port, by the top's bench built with its probe. The
+# probe reaches inside the design, so sign-off's bench never carries it and
+# only release 1.3's patched testbench has it.
+WINDOW_LATENCY_DESIGN ?= $(BIST_RESET_WORK)/design.json
+# runs without an input stream, where no gate is issued
+WINDOW_LATENCY_SKIP = +test=bist_core_reset
+
+.PHONY: check-window-latency
+check-window-latency: $(WINDOW_LATENCY_DESIGN)
+	$(PYTHON) scripts/window_latency.py --design $(WINDOW_LATENCY_DESIGN) --skip $(WINDOW_LATENCY_SKIP) --work $(CHECKS_WORK)/window_latency
 
 # Current density of each level's grid, at the peak workload and under memory
 # BIST. The BIST currents come from a sign-off run of power and ir alone, with
@@ -49,14 +63,14 @@ check-current-density: check-current-density-partition check-current-density-top
 check-current-density-partition: level = rcmc_partition
 check-current-density-partition: run = rcmc_partition
 check-current-density-top: level = beryl_rcmc
-check-current-density-top: run = $(TOP_ECO_NAME)
+check-current-density-top: run = $(TOP_BIST_NAME)
 check-current-density-partition check-current-density-top:
 	$(PYTHON) scripts/current_density.py --db $(SIGNOFF_OUT)/$(run)/layout/final.odb \
 	  --workload $(SIGNOFF_OUT)/$(run)/ir --bist $(BIST_OUT)/$(level)/ir \
 	  --work $(CHECKS_WORK)/current_density/$(level)
 
 # flat timing, one mode and corner a session; an empty TOP_PARASITICS times the netlists without parasitics
-TOP_PARASITICS ?= $(SIGNOFF_OUT)/$(TOP_ECO_NAME)/parasitics
+TOP_PARASITICS ?= $(SIGNOFF_OUT)/$(TOP_BIST_NAME)/parasitics
 PARTITION_PARASITICS ?= $(SIGNOFF_OUT)/rcmc_partition/parasitics
 slow_CORNER = slow_1p08V_125C
 fast_CORNER = fast_1p32V_m40C
@@ -104,7 +118,7 @@ check-flat-timing check-flat-timing-slow check-flat-timing-fast:
 # The top's names that hold a '/' are renamed alike in its netlist and SPEF
 # (scripts/flat_names.py), since OpenSTA's readers spell them differently.
 FLAT_NAMED = $(FLAT_WORK)/named
-# the top's constraints with the ECO's
+# the top's constraints with release 1.2's, which release 1.3 keeps
 FLAT_SDC ?= $(TDO_ENABLE_WORK)/beryl_rcmc.sdc
 $(addprefix check-flat-timing-,$(FLAT_RUNS)): check-flat-timing-%: $(PARTITION_RESULTS)/settings.tcl $(FLAT_SDC) \
                                               $(filter $(FLAT_NETLISTS)/%,$(FLAT_TOP) $(FLAT_PARTITION))
@@ -151,9 +165,10 @@ FLAT_TIMING_CASE = FLAT_CORNER=slow FLOW_SETTINGS=$(CASES)/flat_timing_bad/setti
   FLAT_SDC=$(CASES)/flat_timing_bad/beryl_rcmc.sdc FLAT_TOP_NETLIST=$(CASES)/flat_timing_bad/beryl_rcmc.v \
   FLAT_PARTITION_NETLIST=$(CASES)/flat_timing_bad/rcmc_partition.v $(STA) -no_splash -exit scripts/flat_timing.tcl
 
-.PHONY: check-cases check-reset-xcheck-tdo-case check-scan-shift-off-chain-case check-scan-shift-case check-reset-xcheck-case check-current-density-case check-flat-timing-case
+.PHONY: check-cases check-reset-xcheck-tdo-case check-scan-shift-off-chain-case check-scan-shift-case check-reset-xcheck-case check-current-density-case check-flat-timing-case \
+        check-window-latency-case
 check-cases: check-scan-shift-case check-scan-shift-off-chain-case check-reset-xcheck-case check-reset-xcheck-tdo-case check-current-density-case \
-             check-flat-timing-case check-booth-sum-case check-top-antenna-case
+             check-flat-timing-case check-booth-sum-case check-top-antenna-case check-window-latency-case
 
 check-scan-shift-case:
 	$(call expect_failures,scan_shift_bad,$(SCAN_SHIFT_CASE))
@@ -175,6 +190,18 @@ check-current-density-case:
 
 check-flat-timing-case:
 	$(call expect_failures,flat_timing_bad,$(FLAT_TIMING_CASE))
+
+# The merger's output beat held one more cycle, so that every gate takes 13
+# cycles. Two runs are enough, and every release's bench has them. The case
+# is kept outside tests/cases, which stays as released.
+WINDOW_LATENCY_CASE = tests/window_latency_bad
+check-window-latency-case: $(WINDOW_LATENCY_DESIGN)
+	@mkdir -p $(CASES_WORK)
+	$(PYTHON) scripts/window_latency.py --design $(WINDOW_LATENCY_DESIGN) --rtl-patch $(WINDOW_LATENCY_CASE)/rtl.patch \
+	  --runs +test=workload +test=lines --work $(CASES_WORK)/window_latency_bad > $(CASES_WORK)/window_latency_bad.log 2>&1; test $$? -ne 0
+	grep 'FAIL$$' $(CASES_WORK)/window_latency_bad.log | awk -F '  +' '{print $$1}' | LC_ALL=C sort > $(CASES_WORK)/window_latency_bad.failed
+	diff $(WINDOW_LATENCY_CASE)/expected_failures $(CASES_WORK)/window_latency_bad.failed
+	grep -q '^window latency  *worst 13 ' $(CASES_WORK)/window_latency_bad.log
 
 
 # Booth-recoded product sums against exact arithmetic in the design's three

@@ -27,6 +27,7 @@ pictures-partition:
 pictures-top:
 	$(call pictures,$(TOP_RELEASE)/6_final.odb,beryl_rcmc,$(TOP_RELEASE_VARIANT))
 	$(call pictures,$(TOP_ECO)/6_final.odb,beryl_rcmc,$(TOP_ECO_VARIANT))
+	$(call pictures,$(TOP_BIST)/6_final.odb,beryl_rcmc,$(TOP_BIST_VARIANT))
 
 # Standard cells by class, placed and final, at both levels and for the whole
 # design, placed in each level's flow variant and final in its release.
@@ -36,7 +37,7 @@ COUNT_TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(COUNT_TOP_VARIA
 .PHONY: cell-count
 cell-count:
 	COUNT_PARTITION_PLACED=$(PARTITION_RESULTS)/3_place.odb COUNT_TOP_PLACED=$(COUNT_TOP_RESULTS)/3_place.odb \
-	  COUNT_PARTITION_FINAL=$(PARTITION_RELEASE)/6_final.odb COUNT_TOP_FINAL=$(COUNT_TOP_RESULTS)_eco2_ant_tdo/6_final.odb \
+	  COUNT_PARTITION_FINAL=$(PARTITION_RELEASE)/6_final.odb COUNT_TOP_FINAL=$(COUNT_TOP_RESULTS)_eco2_ant_tdo_bist/6_final.odb \
 	  $(OPENROAD) -exit -no_init scripts/cell_count.tcl
 
 # The TAP's corner of the strip before and after release 1.2's ECO, with the
@@ -57,3 +58,18 @@ pictures-eco:
 	@mkdir -p $(PICTURES_WORK)
 	$(call eco_picture,$(TOP_RELEASE),$(TOP_RELEASE_VARIANT))
 	$(call eco_picture,$(TOP_ECO),$(TOP_ECO_VARIANT))
+
+# The TAP's and the BIST controller's corner of the strip before and after
+# release 1.3's ECO, with the ECO's cells and routed nets highlighted in both
+define bist_picture
+	PICTURE_DESIGN=$(1)/6_final.odb PICTURE_CHANGES=$(TOP_BIST)/bist_reset_changes.txt PICTURE_MARGIN=30 \
+	  PICTURE_RESOLUTION=0.1 PICTURE_FILE=$(PICTURES_WORK)/$(2)_bist.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -exit $(BIST_RESET)/picture.tcl
+	convert $(PICTURES_WORK)/$(2)_bist.png +dither -colors $(PICTURE_COLORS) -strip $(PICTURES)/beryl_rcmc_$(2)_bist.png
+endef
+
+.PHONY: pictures-bist-reset
+pictures-bist-reset:
+	@mkdir -p $(PICTURES_WORK)
+	$(call bist_picture,$(TOP_ECO),$(TOP_ECO_VARIANT))
+	$(call bist_picture,$(TOP_BIST),$(TOP_BIST_VARIANT))

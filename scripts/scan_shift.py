@@ -161,6 +161,8 @@ def main():
     parser.add_argument("--partition", type=Path, help="the partition's netlist, linked into the top")
     parser.add_argument("--work", type=Path, help="scratch folder")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--off-chain", nargs=3, action="append", default=[], metavar=("LABEL", "PATTERN", "REASON"),
+                        help="a further entry for the level's flops left off the chains")
     arguments = parser.parse_args()
 
     work = (arguments.work or ROOT / "build" / "checks" / "scan_shift" / arguments.level).resolve()
@@ -222,6 +224,8 @@ def main():
 
         # flops off the chains, scan or plain, each matched by an entry
         entries = [entry for entry in OFF_CHAIN if entry[0] == name]
+        if name == arguments.level:
+            entries += [(name, *entry) for entry in arguments.off_chain]
         matched = {label: 0 for _, label, _, _ in entries}
         unmatched = 0
         off_chains = sorted((instance for instance in modules[name].instances
