@@ -59,17 +59,20 @@ pictures-eco:
 	$(call eco_picture,$(TOP_RELEASE),$(TOP_RELEASE_VARIANT))
 	$(call eco_picture,$(TOP_ECO),$(TOP_ECO_VARIANT))
 
-# The TAP's and the BIST controller's corner of the strip before and after
-# release 1.3's ECO, with the ECO's cells and routed nets highlighted in both
+# The TAP's and the BIST controller's corner of the strip after and before
+# release 1.3's ECO, on the area of the new cells, with the ECO's cells and
+# routed nets highlighted
 define bist_picture
 	PICTURE_DESIGN=$(1)/6_final.odb PICTURE_CHANGES=$(TOP_BIST)/bist_reset_changes.txt PICTURE_MARGIN=30 \
-	  PICTURE_RESOLUTION=0.1 PICTURE_FILE=$(PICTURES_WORK)/$(2)_bist.png QT_QPA_PLATFORM=offscreen \
+	  PICTURE_AREA_FILE=$(PICTURES_WORK)/bist_reset_area.txt \
+	  PICTURE_RESOLUTION=0.1 PICTURE_FILE=$(PICTURES_WORK)/$(2)_test_corner.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -exit $(BIST_RESET)/picture.tcl
-	convert $(PICTURES_WORK)/$(2)_bist.png +dither -colors $(PICTURE_COLORS) -strip $(PICTURES)/beryl_rcmc_$(2)_bist.png
+	convert $(PICTURES_WORK)/$(2)_test_corner.png +dither -colors $(PICTURE_COLORS) -strip $(PICTURES)/beryl_rcmc_$(2)_test_corner.png
 endef
 
 .PHONY: pictures-bist-reset
 pictures-bist-reset:
 	@mkdir -p $(PICTURES_WORK)
-	$(call bist_picture,$(TOP_ECO),$(TOP_ECO_VARIANT))
+	rm -f $(PICTURES_WORK)/bist_reset_area.txt
 	$(call bist_picture,$(TOP_BIST),$(TOP_BIST_VARIANT))
+	$(call bist_picture,$(TOP_ECO),$(TOP_ECO_VARIANT))

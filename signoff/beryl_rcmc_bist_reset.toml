@@ -137,11 +137,6 @@ to = ["u_test.u_tap.u_reset_sync.stage1", "u_test.u_tap.u_reset_sync.stage2"]
 reason = "TAP reset pin, released by its synchronizer on jtag_tck"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset.stage2"]
-reason = "the synchronized core reset, seen by the AXI side only through its own synchronizer; the TAP learns of a core reset from the lost-command toggle"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_test.u_mbist.answer_toggle", "u_test.u_mbist.lost_toggle", "u_test.u_tap.command_toggle", "u_test.u_tap.tap_reset"]
 reason = "BIST command and answer toggles, the toggle for a command that a core reset ended, and the TAP reset state, each through a two-flop synchronizer"
@@ -158,12 +153,30 @@ from = ["u_test.u_tap.control"]
 reason = "BIST command held in the TAP, taken by the core only after the synchronized command toggle"
 
 
-# The ECO copies the cone of the TAP's outstanding flag and of five new
-# registers from the patched RTL's synthesis and removes the TAP's
-# synchronizer of the core reset with the logic that only it fed. The new
-# registers join the clock leaves and reset nets of their neighbours.
+# The ECO copies the cones of the TAP's outstanding flag and of five new
+# registers from the patched RTL's synthesis, and removes the TAP's
+# synchronizer of the core reset with the three cells that only it fed. The
+# new registers join clock leaves and reset nets that have room.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/beryl_rcmc/$frozen/6_final.odb"
 keep = ["placement", "outline", "pins", "pin_order", "clock_tree"]
-except = ["u_test.u_tap.lost_seen*", "u_test.u_tap.u_lost_sync.*", "u_test.u_mbist.lost_toggle*", "u_test.u_mbist.owed*", "u_test.u_tap.u_core_reset_sync.*"]
-reason = "u_test.u_mbist.lost_toggle, u_test.u_mbist.owed, u_test.u_tap.lost_seen and the two stages of u_test.u_tap.u_lost_sync are the new registers, new sinks of the clock tree; the two stages of u_test.u_tap.u_core_reset_sync are removed"
+except = ["u_test.u_tap.lost_seen*", "u_test.u_tap.u_lost_sync.*", "u_test.u_mbist.lost_toggle*", "u_test.u_mbist.owed*",
+          "u_test.u_tap.u_core_reset_sync.*", "hold15473", "_12065_", "_12067_"]
+reason = "u_test.u_mbist.lost_toggle, u_test.u_mbist.owed, u_test.u_tap.lost_seen and the two stages of u_test.u_tap.u_lost_sync are the new registers, new sinks of the clock tree; the two stages of u_test.u_tap.u_core_reset_sync are removed, with hold15473, _12065_ and _12067_, which only they fed"
+
+# the ECO's own targets, from the stage's trial on release 1.2's top of the
+# release run: five registers, 54 cone gates and a buffer that keeps
+# state[2] within the kit's fanout of 8; the 60 new nets, the 51 nets that
+# change pins, four held nets that the router released beside markers and
+# the five nets that go, which sign-off counts as rerouted
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 120

@@ -15,29 +15,38 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# the area around the new cells
-set x0 ""
-foreach name $cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    continue
+# the area around the new cells, kept in a file for the picture before the ECO
+if {[file exists $::env(PICTURE_AREA_FILE)]} {
+  set file [open $::env(PICTURE_AREA_FILE)]
+  set area [read -nonewline $file]
+  close $file
+} else {
+  set x0 ""
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
   }
-  set box [$inst getBBox]
   if {$x0 eq ""} {
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    error "none of the ECO's cells is in $::env(PICTURE_DESIGN)"
   }
-  set x0 [expr {min($x0, [$box xMin])}]
-  set y0 [expr {min($y0, [$box yMin])}]
-  set x1 [expr {max($x1, [$box xMax])}]
-  set y1 [expr {max($y1, [$box yMax])}]
+  set margin [ord::microns_to_dbu $::env(PICTURE_MARGIN)]
+  set die [$block getDieArea]
+  set area [list [ord::dbu_to_microns [expr {max([$die xMin], $x0 - $margin)}]] [ord::dbu_to_microns [expr {max([$die yMin], $y0 - $margin)}]] \
+    [ord::dbu_to_microns [expr {min([$die xMax], $x1 + $margin)}]] [ord::dbu_to_microns [expr {min([$die yMax], $y1 + $margin)}]]]
+  set file [open $::env(PICTURE_AREA_FILE) w]
+  puts $file $area
+  close $file
 }
-if {$x0 eq ""} {
-  error "none of the ECO's cells is in $::env(PICTURE_DESIGN)"
-}
-set margin [ord::microns_to_dbu $::env(PICTURE_MARGIN)]
-set die [$block getDieArea]
-set area [list [ord::dbu_to_microns [expr {max([$die xMin], $x0 - $margin)}]] [ord::dbu_to_microns [expr {max([$die yMin], $y0 - $margin)}]] \
-  [ord::dbu_to_microns [expr {min([$die xMax], $x1 + $margin)}]] [ord::dbu_to_microns [expr {min([$die yMax], $y1 + $margin)}]]]
 
 # cells and pins without fill; the ECO's cells and nets highlighted
 gui::set_display_controls "*" visible false
