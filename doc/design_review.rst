@@ -23,8 +23,8 @@ The plan was reviewed against the statement of work before design work began, by
      - With 103 stall cycles per burst in one partition, the other three run 52 gates ahead. The skew FIFOs would need about 6,700 flops, more than the whole top estimate, and a sample could wait about 115 cycles between window read and port.
      - serious
      - DR-1 removes that skew. The FIFOs hold 16 entries for the group-start skew and the credit round trip, and a partition issues a gate only while it holds a FIFO credit.
-     - ``test=credits`` (FIFO overflow assertion, latency of at most 12 cycles), ``test=workload``
-     - passed on RTL: no FIFO overflow in any run, first beat 28 cycles after the group's last line (bound 40)
+     - ``test=credits`` (FIFO overflow assertion), ``test=workload``, ``make check-window-latency`` (window read to port, at most 12 cycles)
+     - passed on RTL: no FIFO overflow in any run, first beat 28 cycles after the group's last line (bound 40), window read to port 12 cycles (RTL only, DR-43)
    * - DR-3
      - One register per partition pitch on the 3 mm path from the strip register of partition 0 to the merger adds three stages, 15 cycles against 12.
      - serious
@@ -143,8 +143,8 @@ The plan was reviewed against the statement of work before design work began, by
      - The stage table did not hold 12 cycles. Counting the retry cycle, the coefficient word order and the second output beat gives 15.
      - serious
      - The older half-window is processed before the new word arrives. The recount gives 8 cycles in the partition and 4 at the top to the second beat.
-     - ``test=credits`` (latency check), slow-corner timing after placement
-     - passed on RTL at the ports (28 cycles); the 8 and 4 cycle stage counts are fixed by the RTL's valid pipelines
+     - ``test=credits`` (latency check at the ports), ``make check-window-latency``, slow-corner timing after placement
+     - passed on RTL: 28 cycles at the ports, and 12 cycles from window read to the second beat in every gate that qualifies (DR-43); not measured on a netlist
    * - DR-23
      - Asynchronous reset assertion can change SRAM address bits before the write enable clears. An AXI reset during a parameter write to bin 300 writes bin 44.
      - serious
@@ -264,7 +264,7 @@ The plan was reviewed against the statement of work before design work began, by
      - major
      - Release 1.3 (ECO): the core toggles ``lost_toggle`` once for each command that a core reset ends without an answer, and the TAP clears its outstanding command on each change. The TAP's synchronizer of the core reset is removed.
      - ``test=bist_core_reset`` on release 1.3's patched bench: a run cut and a command lost, each with TCK stopped and at 1 MHz, and a control at 20 MHz; the four cases fail on release 1.2's RTL
-     - open until release 1.3's layout is signed off
+     - mended in release 1.3, whose top gives SIGNOFF PASS on run ``r13dev``; open until release 1.3's release run
    * - DR-43
      - The Specification said that the testbench checks the 12 cycles from a bank's window read to the gate's second output beat, but no check counted them. Sign-off's bench may not reach inside the design, and its netlist simulations keep neither the sequencers nor the merger.
      - minor

@@ -214,9 +214,11 @@ A command issued while the core is in reset is lost and never answered, and so i
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels in ``build/handoff/``, from the partition's release ``base_eco2`` and release 1.2's top ``base_eco2_ant_tdo``.
+``make handoff`` builds the views of both levels in ``build/handoff/``, from the partition's release ``base_eco2`` and release 1.3's top ``base_eco2_ant_tdo_bist``. The views of release 1.2's top ``base_eco2_ant_tdo`` come from ``make handoff`` at commit 9da9c53.
 
 Release 1.2 changes the top's views only by the new output. The LEF has the pin ``jtag_tdo_en`` on Metal2 on the north edge at x 2123.52 um, between ``jtag_tdo`` and ``jtag_tms``, with its antenna areas. The Liberty views have the pin with its arc from the falling edge of ``jtag_tck``, as ``jtag_tdo`` has. The netlist has the new register, three gates, a fanout buffer and the port buffer, the SPEF their ten routed nets, and the SDC of each mode the port's output delay of 22.5 ns against TCK. The GDS is streamed from the ECO's database. The partition's views are those of release 1.1.
+
+Release 1.3 changes no port, pin, arc or constraint. Its netlist has five registers more and two fewer in the TAP and the BIST controller, with the gates of their cones, and its SPEF the 115 routed nets that the ECO added or changed.
 
 .. list-table::
    :header-rows: 1
@@ -243,9 +245,11 @@ Each level's Liberty view was compared, port by port, with that level's own rout
 Known limitations
 -----------------
 
-Release 1.2 adds ``jtag_tdo_en`` by ECO on release 1.1's top. Its sign-off and the project's own checks ran on a development run, a clean rebuild of release 1.1 followed by the ECO (run record "Release 1.2: TDO output enable by ECO"), and no ``make signoff`` of release 1.2's commit has run from an empty ``build/``, so release 1.2 is not released. Its figures below are that run's.
+Release 1.2 (commit 9da9c53) adds ``jtag_tdo_en`` by ECO on release 1.1's top and gives SIGNOFF PASS at both levels on the databases of one ``make signoff`` from a clean checkout of that commit (run record "Release 1.2: TDO output enable by ECO", section "Release run of commit 9da9c53"): the partition's release ``base_eco2`` and the top's ``base_eco2_ant_tdo``. The hand-off views and the IR and EM reports come from that run's databases. The kit's antenna deck made stricter and held to the kit's limit of 200 (``make check-top-antenna``) finds no marker on release 1.2's GDS.
 
-Release 1.1 (commit 4d5eaba) gives SIGNOFF PASS at both levels on the databases of one ``make signoff`` from a clean checkout of that commit (run record "Release 1.1 runs", section "Release run of commit 4d5eaba"): the partition's release ``base_eco2`` and the top's ``base_eco2_ant``. The kit's antenna deck made stricter and held to the kit's limit of 200 (``make check-top-antenna``) finds no marker on the top's released GDS, which holds the four partitions. The hand-off views and the IR and EM reports come from that run's databases. Release 1.0 (commit 31d6375) gave SIGNOFF PASS at both levels in one ``make signoff`` from a clean checkout (run record "Release 1.0 from a clean checkout"). The block still misses the targets below, which the project's own checks measure; each stands in the pending list of the sign-off configuration or in the project's own checks. Top-level timing figures rest on the partitions' abstract views and are estimates, and the project's flat timing of both levels passes at both corners in all four modes.
+Release 1.3 mends the end of a BIST command on a core reset (Memory BIST above) by a second ECO on release 1.2's top. Its sign-off ran on a development run on release 1.2's release databases (run record "Release 1.3: a core reset ends an outstanding BIST command"), and no ``make signoff`` of its commit has run from an empty ``build/``, so release 1.3 is not released. The Interface and Specification chapters describe release 1.3.
+
+Release 1.1 (commit 4d5eaba) and release 1.0 (commit 31d6375) each gave SIGNOFF PASS at both levels in one ``make signoff`` from a clean checkout (run records "Release 1.1 runs" and "Release 1.0 from a clean checkout"). The block still misses the targets below, which the project's own checks measure; each stands in the pending list of the sign-off configuration or in the project's own checks. Top-level timing figures rest on the partitions' abstract views and are estimates, and the project's flat timing of both levels passes at both corners in all four modes.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +271,4 @@ The block also has these lasting limitations:
 - The receiver may hold at most 255 credits, and it cannot be reset without a core reset of the block.
 - ``axi_aclk`` must be derived from ``clk``.
 - A core reset during memory BIST is not reported by ``STATUS.TBL_STALE``.
+- In releases up to 1.2, a core reset that begins and ends between two rising edges of TCK leaves a BIST command outstanding in the TAP, so the TAP must pass through Test-Logic-Reset before the next command (Memory BIST above).

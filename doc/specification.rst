@@ -296,7 +296,7 @@ From the edge at which a bank samples a gate's first read try to the edge that l
 
 Every product is formed from radix-4 Booth digits of the coefficient or of the sine and cosine, which are encoded from the SRAM's output and captured beside the word, because the table port reads the word itself back. The partial products of a half-window (or of one output of the mixer) go through one carry-save tree, and the carry-propagate add waits for the next stage, which had slack to spare. The sine's digits change sign for the I output, so that the product is negated without an adder. The split follows the sign-off run ``base``, where the old reference sum at edge 8 missed setup by 2.735 ns and the tap products by 1.231 ns (run record "Carry-save arithmetic").
 
-The bound of 12 cycles from window read to output port follows from the credits of the IFFT engine, and the testbench checks it from edge 0 to the second beat with the FIFOs empty and credits available.
+The bound of 12 cycles from window read to output port follows from the credits of the IFFT engine. The project's check ``make check-window-latency`` measures it from edge 0 to the second beat, for every gate issued with the FIFOs empty and credits available, by a probe in release 1.3's patched testbench that only that check builds, on RTL. Sign-off's bench may not reach inside the design and its netlist simulations keep neither the sequencers nor the merger, so the bound is not measured on a netlist.
 
 The longest sample path runs about 3 mm, from partition 0's strip register (x = 470 um) to the merger at the east end (x = 3,450 um). With repeaters on Metal5 or TopMetal1 it takes about 1 to 1.5 ns at the slow corner, so it fits in one stage (edge 9 to edge 10), and the FIFO credits return over the same distance in one stage.
 

@@ -172,10 +172,70 @@ The project's own checks on the same results:
 
 Pictures: ``runs/images/beryl_rcmc_base_eco2_ant_tap.png`` and ``beryl_rcmc_base_eco2_ant_tdo_tap.png`` show the TAP's corner of the strip before and after, with ``jtag_tdo``'s register and the ECO's cells and routed nets highlighted; ``beryl_rcmc_base_eco2_ant_tdo_placement.png`` and ``_routed.png`` show release 1.2's top (``make pictures-eco``, ``make pictures-top``).
 
+Release run of commit 9da9c53
+-----------------------------
+
+Commit 9da9c53 was cloned into a new folder with ``build/`` a link to an empty folder under ``/var/cache``, and ``make signoff SIGNOFF_RECORD=1`` ran in it on a new machine with 15 cores and 48 GiB, flow stages on 11 threads and the ECO stage on 4, from 01:43 to 04:50 (3 hours 7 minutes, against 4 hours 40 minutes for the rebuild of run ``r12dev`` on the previous machine).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+   * - partition flow ``base`` to GDS
+     - 02:09
+   * - partition ECO rounds, release ``base_eco2``, and its views
+     - 02:43
+   * - partition sign-off
+     - 03:00
+   * - top flow ``base`` to GDS
+     - 03:17
+   * - top ECO rounds ``base_eco`` and ``base_eco2``
+     - 03:38
+   * - top antenna stage, release 1.1 ``base_eco2_ant`` (61 diodes in 3 rounds)
+     - 04:12
+   * - release 1.2's ECO stage and ORFS's report and GDS, ``base_eco2_ant_tdo``
+     - 04:18
+   * - strict antenna deck on release 1.2's GDS
+     - 04:38
+   * - sign-off of release 1.2's top and of release 1.1's top as rebuilt
+     - 04:44
+   * - own checks
+     - 04:50
+
+Every level gave SIGNOFF PASS::
+
+    SIGNOFF PASS rcmc_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS beryl_rcmc_1_2: 30 passed; not applicable: lock, rebuilt, faults, record
+    SIGNOFF PASS beryl_rcmc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The run's folder has no ``../shared``, so the lock check was not applicable there; ``signoff lock`` passes on the project's own checkout. With ``SIGNOFF_RECORD=1`` the partition's and release 1.2's runs rewrote ``runs/signoff.csv``, and the file came out byte for byte as committed from run ``r12dev``. Release 1.1's top as rebuilt was held to its record and passed it. The ECO stage gave the figures of run ``r12dev`` exactly: 6 cells added, 0 moved, 10 nets rerouted, and 2,859,008.7 to 2,859,873.0 um of wire. Sign-off of release 1.2's top read setup +0.0674 ns (slow corner), hold +0.0297 ns (fast corner), clock slew 82.7 ps, port skew 0.234 ns, IR drop 0.569%, 183.46 mW, goals 5 of 5, ``[frozen]`` 6 of 6, and mutants 26 of 30 and 19 of 20 in control; the partition's setup +0.0476 ns and hold +0.0440 ns.
+
+The own checks passed but the floorplan check, which fails on the partition's utilization alone (49.7% against 56% +-2), as CI expects and the pending list records; ``make signoff`` therefore ended with ``signoff: failed: own-checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Strict antenna deck on release 1.2's GDS
+     - 0 markers over 200 (klayout 19.3 minutes)
+   * - Scan shift
+     - 8 of 8 and 40 of 40 chains; 1,850 of 1,850 flops on a chain in the partition and 4,628 of 4,628 at the top, with 75 flops off the chains, every one the TAP's
+   * - Reset (four-state)
+     - 12 of 12 control outputs known on the patched RTL and on release 1.2's netlist
+   * - Flat timing
+     - 0 of 8 runs failed
+   * - Current density
+     - 0 failing
+   * - SRAM reset
+     - passes at both levels
+
+``make handoff`` then passed on the run's databases (the top's LEF: 330 pins against the GDS, 0 faults; no view arc missing; ``jtag_tdo_en``'s slow clock-to-output arc 26.012 ns in the view against 26.064 ns routed), and ``make ir-em`` passed with the figures of run ``r12dev``: drop at 1.25 times the power summed over both levels 1.03% on ``VDD`` and 0.93% on ``VSS`` (0.98% and 0.91% under memory BIST), and current density at most 0.471 of ``DCCURRENTDENSITY`` (Metal1 of the top's ``VDD`` under BIST). Release 1.2 is released on these results.
+
 Not done
 --------
 
-- No ``make signoff`` of release 1.2's commit has run from an empty ``build/``. The run above is a clean rebuild of release 1.1 followed by the ECO's steps from a second checkout, so release 1.2 is not released. The rebuild alone took 4 hours 40 minutes on this machine, which left no time for a second full run in the session.
 - ``make signoff`` runs ``make top-eco``, whose prerequisites reach back through the top's flow. In a clean build they are up to date; in a folder that links another build's results without ORFS's logs, they send ORFS into the partition's report, as the mistaken call above showed.
 - The four-state reset check runs TCK during reset, so it would pass an output register without its asynchronous clear whose input is known. The testbench's TRST in the middle of a Shift-DR covers the clear instead.
 - The mutant draw put no mutant in the new register, and other seeds were not tried.

@@ -592,3 +592,43 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0 (sign-off drc passes)
      - 529,810
      - Release 1.2: TDO output enable by ECO
+   * - ``rel12`` (``base_eco2``), release 1.2's release run, commit 9da9c53
+     - ``rcmc_partition``
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS (28 passed)
+     - +0.048
+     - 0.00
+     - +0.044
+     - 
+     - 0 (sign-off drc passes)
+     - 337,849
+     - Release 1.2: TDO output enable by ECO
+   * - ``rel12`` (``base_eco2_ant_tdo``), release 1.2's release run, commit 9da9c53
+     - ``beryl_rcmc``
+     - ``make signoff`` from a clean checkout; release 1.2's top SIGNOFF PASS (30 passed), release 1.1's top as rebuilt SIGNOFF PASS (30 passed, held to its record); strict deck 0 markers; own checks pass but the floorplan check (pending); handoff and ir-em pass
+     - +0.067
+     - 0.00
+     - +0.030
+     - 
+     - 0 (sign-off drc passes)
+     - 529,812
+     - Release 1.2: TDO output enable by ECO
+   * - release 1.3's ECO trial on ``base`` of run ``rel12``
+     - ``beryl_rcmc``
+     - ECO stage only, after its mends; 60 cells added, 5 removed, 0 moved, 115 nets routed, +4,489.7 um of wire, no timing, limit or antenna miss
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3: a core reset ends an outstanding BIST command
+   * - ``r13dev`` (``base_eco2_ant_tdo_bist``), release 1.3's top on run ``rel12``'s databases
+     - ``beryl_rcmc``
+     - ECO stage and sign-off; first run 29 passed (crossings entry matching nothing, goal on nets from the stage's count), then SIGNOFF PASS (30 passed); strict deck 0 markers; own checks pass
+     - +0.067
+     - 0.00
+     - +0.031
+     - 
+     - 0 (sign-off drc passes)
+     - 530,364
+     - Release 1.3: a core reset ends an outstanding BIST command

@@ -55,6 +55,34 @@ beryl_rcmc_1_2,setup_slack_ns,0.067351
 beryl_rcmc_1_2,synth_cells,12221
 beryl_rcmc_1_2,timed_endpoints,45394
 beryl_rcmc_1_2,wire_length_um,2.85987e+06
+beryl_rcmc_1_3,bench_bist_end_ns,506579
+beryl_rcmc_1_3,bench_bist_start_ns,368894
+beryl_rcmc_1_3,bench_cycles,34987
+beryl_rcmc_1_3,bench_group_latency_cycles,28
+beryl_rcmc_1_3,bench_samples_per_cycle,1.9864
+beryl_rcmc_1_3,bench_steady_end_ns,283935
+beryl_rcmc_1_3,bench_steady_start_ns,230148
+beryl_rcmc_1_3,bench_step_1_00_lost_cycles,14
+beryl_rcmc_1_3,bench_step_1_00_period_cycles,2062
+beryl_rcmc_1_3,bench_step_1_05_lost_cycles,14
+beryl_rcmc_1_3,bench_step_1_05_period_cycles,2062
+beryl_rcmc_1_3,bench_step_1_50_lost_cycles,14
+beryl_rcmc_1_3,bench_step_1_50_period_cycles,2062
+beryl_rcmc_1_3,bench_step_2_00_lost_cycles,14
+beryl_rcmc_1_3,bench_step_2_00_period_cycles,2062
+beryl_rcmc_1_3,cell_area_um2,530364
+beryl_rcmc_1_3,core_area_um2,5.67668e+06
+beryl_rcmc_1_3,die_area_um2,5.76265e+06
+beryl_rcmc_1_3,excepted_endpoints,2956
+beryl_rcmc_1_3,exceptions,15
+beryl_rcmc_1_3,hold_slack_ns,0.030641
+beryl_rcmc_1_3,max_delays_ns,8.695
+beryl_rcmc_1_3,period_ns,8.695
+beryl_rcmc_1_3,power_mw,183.488
+beryl_rcmc_1_3,setup_slack_ns,0.06684
+beryl_rcmc_1_3,synth_cells,12268
+beryl_rcmc_1_3,timed_endpoints,45410
+beryl_rcmc_1_3,wire_length_um,2.86369e+06
 rcmc_partition,bench_bist_end_ns,504527
 rcmc_partition,bench_bist_start_ns,366894
 rcmc_partition,bench_cycles,34987
