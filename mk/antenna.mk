@@ -1,5 +1,5 @@
 # the kit's antenna deck, made stricter at run time, on the GDS of release 1.3's top
-STRICT_ANTENNA_GDS ?= $(TOP_BIST)/6_final.gds
+STRICT_ANTENNA_GDS ?= $(TOP_BIST_RESET)/6_final.gds
 
 .PHONY: check-top-antenna check-top-antenna-case
 check-top-antenna:

@@ -111,7 +111,7 @@ bist-reset-synth: $(BIST_RESET_WORK)/synth/1_2_yosys.v
 # RTL's synthesis, the TAP's synchronizer of the core reset and the logic
 # that it leaves dead removed, into variant VARIANT_eco2_ant_tdo_bist.
 TOP_BIST_VARIANT = $(TOP_ECO_VARIANT)_bist
-TOP_BIST = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(TOP_BIST_VARIANT)
+TOP_BIST_RESET = $(WORK_HOME)/results/ihp-sg13g2/beryl_rcmc/$(TOP_BIST_VARIANT)
 TOP_BIST_CONFIG = signoff/beryl_rcmc_bist_reset.toml
 TOP_BIST_NAME = beryl_rcmc_1_3
 BIST_RESET_THREADS ?= 4
@@ -120,22 +120,22 @@ BIST_RESET_REFERENCES = u_test.u_tap.lost_seen* u_test.u_tap.answer_seen* \
   u_test.u_tap.u_lost_sync.stage1* u_test.u_tap.u_answer_sync.stage1* \
   u_test.u_tap.u_lost_sync.sync_out* u_test.u_tap.u_answer_sync.sync_out* \
   u_test.u_mbist.lost_toggle* u_test.u_mbist.answer_toggle* u_test.u_mbist.owed* u_test.u_mbist.answer_toggle*
-$(TOP_BIST)/6_final.odb: $(TOP_ECO)/6_final.odb $(BIST_RESET_WORK)/synth/1_2_yosys.v $(TDO_ENABLE_WORK)/settings.tcl \
+$(TOP_BIST_RESET)/6_final.odb: $(TOP_ECO)/6_final.odb $(BIST_RESET_WORK)/synth/1_2_yosys.v $(TDO_ENABLE_WORK)/settings.tcl \
                          $(wildcard $(BIST_RESET)/*.tcl) $(TDO_ENABLE)/wires.tcl $(TDO_ENABLE)/route.tcl \
                          flow/beryl_rcmc/layers.tcl flow/beryl_rcmc/extract_rc.tcl
-	rm -rf $(TOP_BIST)
-	@mkdir -p $(TOP_BIST)
+	rm -rf $(TOP_BIST_RESET)
+	@mkdir -p $(TOP_BIST_RESET)
 	FLOW_SETTINGS=$(abspath $(TDO_ENABLE_WORK))/settings.tcl ECO_DESIGN=$(TOP_ECO)/6_final.odb \
 	  ECO_NETLIST=$(BIST_RESET_WORK)/synth/1_2_yosys.v ECO_REGISTERS="$(BIST_RESET_REGISTERS)" \
 	  ECO_SCOPE="u_test.u_tap. u_test.u_mbist." ECO_REMOVED="u_test.u_tap.u_core_reset_sync.*" \
 	  ECO_REFERENCES="$(BIST_RESET_REFERENCES)" ECO_PREFIX=bist_reset_ \
-	  ECO_ROUTE_TCL=flow/beryl_rcmc/layers.tcl ECO_EXTRACT_TCL=flow/beryl_rcmc/extract_rc.tcl ECO_RESULTS=$(TOP_BIST) \
+	  ECO_ROUTE_TCL=flow/beryl_rcmc/layers.tcl ECO_EXTRACT_TCL=flow/beryl_rcmc/extract_rc.tcl ECO_RESULTS=$(TOP_BIST_RESET) \
 	  ECO_THREADS=$(BIST_RESET_THREADS) ECO_OPENROAD=$(OPENROAD) \
-	  $(OPENROAD) -exit -no_init -threads $(BIST_RESET_THREADS) $(BIST_RESET)/eco.tcl > $(TOP_BIST)/eco.log 2>&1; \
-	  status=$$?; grep -E 'FLW-10[0-9][0-9]|ERROR' $(TOP_BIST)/eco.log; exit $$status
-	cp $(BIST_RESET_WORK)/synth/1_2_yosys.v $(BIST_RESET_WORK)/synth/1_2_yosys.sdc $(TOP_BIST)/
+	  $(OPENROAD) -exit -no_init -threads $(BIST_RESET_THREADS) $(BIST_RESET)/eco.tcl > $(TOP_BIST_RESET)/eco.log 2>&1; \
+	  status=$$?; grep -E 'FLW-10[0-9][0-9]|ERROR' $(TOP_BIST_RESET)/eco.log; exit $$status
+	cp $(BIST_RESET_WORK)/synth/1_2_yosys.v $(BIST_RESET_WORK)/synth/1_2_yosys.sdc $(TOP_BIST_RESET)/
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(TOP_BIST_VARIANT) NUM_CORES=$(NUM_CORES) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/beryl_rcmc/config.mk PARTITION_VIEWS=$(PARTITION_RESULTS) do-6_report do-gds
 
 .PHONY: top-bist-reset
-top-bist-reset: $(TOP_BIST)/6_final.odb
+top-bist-reset: $(TOP_BIST_RESET)/6_final.odb

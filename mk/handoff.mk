@@ -85,14 +85,14 @@ handoff-partition:
 	$(call handoff_arcs,rcmc_partition,$(PARTITION_RELEASE))
 
 handoff-top: $(HANDOFF_TOP_SETTINGS)
-	$(call handoff_level,beryl_rcmc,$(TOP_BIST),$(HANDOFF_TOP_SETTINGS),$(TOP_SIGNOFF),$(HANDOFF)/rcmc_partition/rcmc_partition.lef)
-	$(call handoff_arcs,beryl_rcmc,$(TOP_BIST))
+	$(call handoff_level,beryl_rcmc,$(TOP_BIST_RESET),$(HANDOFF_TOP_SETTINGS),$(TOP_SIGNOFF),$(HANDOFF)/rcmc_partition/rcmc_partition.lef)
+	$(call handoff_arcs,beryl_rcmc,$(TOP_BIST_RESET))
 
 check-handoff-lef:
 	$(PYTHON) scripts/handoff_lef_check.py --level rcmc_partition --lef $(HANDOFF)/rcmc_partition/rcmc_partition.lef \
 	  --gds $(HANDOFF)/rcmc_partition/rcmc_partition.gds --odb $(PARTITION_RELEASE)/6_final.odb
 	$(PYTHON) scripts/handoff_lef_check.py --level beryl_rcmc --lef $(HANDOFF)/beryl_rcmc/beryl_rcmc.lef \
-	  --gds $(HANDOFF)/beryl_rcmc/beryl_rcmc.gds --odb $(TOP_BIST)/6_final.odb \
+	  --gds $(HANDOFF)/beryl_rcmc/beryl_rcmc.gds --odb $(TOP_BIST_RESET)/6_final.odb \
 	  --block rcmc_partition=$(HANDOFF)/rcmc_partition/rcmc_partition.gds
 
 check-handoff-lef-case:
@@ -122,7 +122,7 @@ power_watts = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1
 # $(1) activity, $(2) top's power run, $(3) partition's power run, $(4) partitions drawing (with) or not (without)
 define top_grid
 	for net in VDD VSS; do \
-	  FLOW_SETTINGS=$(HANDOFF_TOP_SETTINGS) GRID_DESIGN=$(TOP_BIST)/6_final.odb GRID_POWER=$(2)/power/instances.tsv \
+	  FLOW_SETTINGS=$(HANDOFF_TOP_SETTINGS) GRID_DESIGN=$(TOP_BIST_RESET)/6_final.odb GRID_POWER=$(2)/power/instances.tsv \
 	    GRID_BLOCK_POWER="rcmc_partition $(if $(filter with,$(4)),$(call power_watts,$(3)),0)" GRID_NET=$$net \
 	    GRID_OUT=$(IR_EM)/beryl_rcmc/$(1)_$(4) \
 	    $(OPENROAD) -exit -no_init -threads 1 scripts/ir_em_grid.tcl > $(IR_EM)/beryl_rcmc/$(1)_$(4)_$$net.log 2>&1 || exit 1; \
@@ -139,9 +139,9 @@ ir-em: $(HANDOFF_TOP_SETTINGS)
 	$(call top_grid,bist,$(TOP_BIST),$(PARTITION_BIST),without)
 	-$(PYTHON) scripts/current_density.py --db $(PARTITION_RELEASE)/6_final.odb --workload $(PARTITION_SIGNOFF)/ir \
 	  --bist $(PARTITION_BIST)/ir --work $(IR_EM)/rcmc_partition > $(IR_EM)/rcmc_partition_current_density.txt 2>&1
-	-$(PYTHON) scripts/current_density.py --db $(TOP_BIST)/6_final.odb --workload $(IR_EM)/beryl_rcmc/workload_with \
+	-$(PYTHON) scripts/current_density.py --db $(TOP_BIST_RESET)/6_final.odb --workload $(IR_EM)/beryl_rcmc/workload_with \
 	  --bist $(IR_EM)/beryl_rcmc/bist_with --work $(IR_EM)/beryl_rcmc > $(IR_EM)/beryl_rcmc_current_density.txt 2>&1
-	$(PYTHON) scripts/ir_em_report.py --partition-odb $(PARTITION_RELEASE)/6_final.odb --top-odb $(TOP_BIST)/6_final.odb \
+	$(PYTHON) scripts/ir_em_report.py --partition-odb $(PARTITION_RELEASE)/6_final.odb --top-odb $(TOP_BIST_RESET)/6_final.odb \
 	  --partition-workload $(PARTITION_SIGNOFF) --partition-bist $(PARTITION_BIST) \
 	  --top-workload $(TOP_SIGNOFF) --top-bist $(TOP_BIST) --top-runs $(IR_EM)/beryl_rcmc \
 	  --density rcmc_partition=$(IR_EM)/rcmc_partition_current_density.txt \

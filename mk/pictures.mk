@@ -27,7 +27,7 @@ pictures-partition:
 pictures-top:
 	$(call pictures,$(TOP_RELEASE)/6_final.odb,beryl_rcmc,$(TOP_RELEASE_VARIANT))
 	$(call pictures,$(TOP_ECO)/6_final.odb,beryl_rcmc,$(TOP_ECO_VARIANT))
-	$(call pictures,$(TOP_BIST)/6_final.odb,beryl_rcmc,$(TOP_BIST_VARIANT))
+	$(call pictures,$(TOP_BIST_RESET)/6_final.odb,beryl_rcmc,$(TOP_BIST_VARIANT))
 
 # Standard cells by class, placed and final, at both levels and for the whole
 # design, placed in each level's flow variant and final in its release.
@@ -63,7 +63,7 @@ pictures-eco:
 # release 1.3's ECO, on the area of the new cells, with the ECO's cells and
 # routed nets highlighted
 define bist_picture
-	PICTURE_DESIGN=$(1)/6_final.odb PICTURE_CHANGES=$(TOP_BIST)/bist_reset_changes.txt PICTURE_MARGIN=30 \
+	PICTURE_DESIGN=$(1)/6_final.odb PICTURE_CHANGES=$(TOP_BIST_RESET)/bist_reset_changes.txt PICTURE_MARGIN=30 \
 	  PICTURE_AREA_FILE=$(PICTURES_WORK)/bist_reset_area.txt \
 	  PICTURE_RESOLUTION=0.1 PICTURE_FILE=$(PICTURES_WORK)/$(2)_test_corner.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -exit $(BIST_RESET)/picture.tcl
@@ -74,5 +74,5 @@ endef
 pictures-bist-reset:
 	@mkdir -p $(PICTURES_WORK)
 	rm -f $(PICTURES_WORK)/bist_reset_area.txt
-	$(call bist_picture,$(TOP_BIST),$(TOP_BIST_VARIANT))
+	$(call bist_picture,$(TOP_BIST_RESET),$(TOP_BIST_VARIANT))
 	$(call bist_picture,$(TOP_ECO),$(TOP_ECO_VARIANT))
