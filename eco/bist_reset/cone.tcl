@@ -56,7 +56,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set chosen [lsort -unique $chosen]
+# by name, since handles follow the session's memory
+set chosen [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $chosen]
 foreach pattern $::env(CONE_REGISTERS) {
   if {![llength [lsearch -all -glob [lmap inst $chosen {$inst getName}] $pattern]]} {
     error "no register of $::env(CONE_NETLIST) matches $pattern"

@@ -81,7 +81,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set removed_registers [lsort -unique $removed_registers]
+# by name, since handles follow the session's memory
+set removed_registers [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $removed_registers]
 foreach inst $removed_registers {
   set expected 0
   foreach pattern $::env(ECO_REMOVED) {
@@ -477,8 +478,8 @@ if {[llength $violations]} {
     lappend repaired $net
   }
   legalize $diodes
-  lappend routed_nets {*}[route_nets [lsort -unique $repaired] ${::prefix}antenna_route]
-  set routed_nets [lsort -unique $routed_nets]
+  lappend routed_nets {*}[route_nets [by_name $repaired] ${::prefix}antenna_route]
+  set routed_nets [by_name $routed_nets]
   set violations [antenna_pins $routed_nets $antenna_report]
   utl::info FLW 1048 "[llength $diodes] diodes added, [llength $violations] gates over the limit left"
 }
@@ -601,6 +602,6 @@ foreach net $routed_nets {
 close $file
 
 write_db $results/6_1_fill.odb
-write_sdc $results/6_1_fill.sdc
+write_sdc -no_timestamp $results/6_1_fill.sdc
 step_done "write"
 utl::info FLW 1046 "steps (s): $::step_times"

@@ -420,5 +420,5 @@ proc antenna_pins {nets report} {
     }
     close $file
   }
-  return [lsort -unique $pins]
+  return [lsort -unique -command {apply {{a b} {string compare "[[lindex $a 0] getName] [lrange $a 1 end]" "[[lindex $b 0] getName] [lrange $b 1 end]"}}} $pins]
 }
