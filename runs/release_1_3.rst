@@ -148,10 +148,78 @@ The project's own checks on the same results:
 
 Pictures: ``runs/images/beryl_rcmc_base_eco2_ant_tdo_test_corner.png`` and ``beryl_rcmc_base_eco2_ant_tdo_bist_test_corner.png`` show the TAP's and the BIST controller's corner of the strip before and after, with the ECO's cells and routed nets highlighted (``make pictures-bist-reset``).
 
+The stage repeats exactly (run ``r13b``)
+----------------------------------------
+
+The make targets were then tried in the folder of release 1.2's release run, updated to the commits above: ``make top-bist-reset`` with release 1.2's top held as built (``-o``), which resynthesized the patched RTL (the netlist equal to run ``r13dev``'s but for its source attributes) and ran the stage. It gave +3,888.1 um of wire and 86 fill cells, against +3,815.1 um and 84 in run ``r13dev`` on the same inputs. The stage ordered the registers of the cone and those that go, and the antenna pins, by their handles, which follow the session's memory. It now sorts them by name, and two runs side by side on release 1.2's release top wrote the same database byte for byte::
+
+    [INFO FLW-1042] cells: 146 added (86 of them fill), 220 removed (fill: 215, logic: 5), 0 moved
+    [INFO FLW-1043] nets: 115 with new or changed wires, 5 gone, 0 others changed
+    [INFO FLW-1044] routed signal wire: 2859873.0 um before, 2863776.2 um after (+3903.2 um)
+
+That database, given ORFS's report and GDS as ``make top-bist-reset`` does, was signed off with ``make signoff-top SIGNOFF_RECORD=1`` (commit 63ad55f)::
+
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  placement    3 of 3 items passed, 26 s
+    PASS  structure    6 of 6 items passed, 31 s
+    PASS  bench        17 of 17 items passed, 73 s
+    PASS  antenna      1 of 1 items passed, 111 s
+    PASS  grid         7 of 7 items passed, 118 s
+    PASS  equiv        6 of 6 items passed, 135 s
+    PASS  crossings    13 of 13 items passed, 157 s
+    PASS  parasitics   3 of 3 items passed, 202 s
+    PASS  electrical   37 of 37 items passed, 206 s
+    PASS  slack        78 of 78 items passed, 212 s
+    PASS  corners      18 of 18 items passed, 213 s
+    PASS  frozen       6 of 6 items passed, 221 s
+    PASS  macros       11 of 11 items passed, 243 s
+    PASS  gatesim      24 of 24 items passed, 328 s
+    PASS  constrained  33 of 33 items passed, 555 s
+    PASS  exceptions   3 of 3 items passed, 556 s
+    PASS  clocks       44 of 44 items passed, 556 s
+    PASS  power        5 of 5 items passed, 559 s
+    PASS  sdc          40 of 40 items passed, 560 s
+    PASS  coverage     3 of 3 items passed, 561 s
+    PASS  ir           2 of 2 items passed, 1123 s
+    PASS  routing      6 of 6 items passed, 1132 s
+    PASS  rtl          6 of 6 items passed, 1216 s
+    PASS  lvs          11 of 11 items passed, 1338 s
+    PASS  drc          3 of 3 items passed, 1380 s
+    PASS  mutants      2 of 2 items passed, 1398 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS beryl_rcmc_1_3: 30 passed; not applicable: lock, rebuilt, faults, record
+
+Its figures: cells_added 60, cells_removed 5, cells_moved 0, nets_rerouted 120; setup +0.0672 ns, hold +0.0311 ns, clock slew 82.7 ps, port skew 0.233 ns, IR drop 0.569%, 183.49 mW, 2,863,776 um of wire, mutants 26 of 30 and 18 of 20 in control. ``runs/signoff.csv`` now holds this run's figures under ``beryl_rcmc_1_3`` in place of run ``r13dev``'s. ``make signoff-top-previous`` held release 1.2's top to its record in the same folder, and the own checks below ran on this run's results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on run ``r13b``
+     - Result
+   * - ``make signoff-top-previous`` (release 1.2's top, held to its record)
+     - SIGNOFF PASS, 31 passed
+   * - Scan shift
+     - 8 of 8 and 40 of 40 chains, 78 flops off the chains (the TAP's 76, ``lost_toggle`` and ``owed``)
+   * - Reset (four-state)
+     - 12 of 12 on the patched RTL and on the netlist
+   * - Flat timing
+     - 0 of 8 runs failed
+   * - Current density (with ``make bist-ir-top``)
+     - 0 failing
+   * - Strict antenna deck, ``make handoff``, ``make ir-em``
+     - not run on this database (the deck passed on run ``r13dev``'s, which has the same cells in other places)
+
+Two faults of the make files showed on the way, and both are mended:
+
+- ``make ir-em`` on run ``r13dev``'s hand-off stopped: the new results folder was named ``TOP_BIST``, which the ir-em rules already use for the top's BIST power run, so the BIST grid read release 1.3's database for that run's instances. The folder is now ``TOP_BIST_RESET``.
+- A ``make signoff`` started again in the release run's folder, after ``make handoff`` had run there, sent ORFS into the partition's ``finish`` (a new GDS merge of ``base``) and began the partition's sign-off, which empties its folder. It was stopped within a minute, and ``make signoff-partition`` then gave SIGNOFF PASS again, 29 passed, with its record check passing. A clean checkout, as the release run uses, does not meet this.
+
 Not done
 --------
 
 - No ``make signoff`` of release 1.3's commit has run from an empty ``build/``, so release 1.3 is not released. Release 1.2's release run took 3 hours 7 minutes, and the development run above began once its databases existed.
-- ``make handoff`` and ``make ir-em`` have not run on release 1.3's top. The ECO changes no port, and its 60 cells add 0.03 mW to the top's 183.46 mW in sign-off's power figure.
+- ``make handoff`` passed on run ``r13dev``'s databases; ``make ir-em`` stopped there on the make fault above and has not run on a release 1.3 top since. The ECO changes no port, and its 60 cells add 0.03 mW to the top's 183.46 mW in sign-off's power figure.
 - The SRAM-reset check reads the flow's placed databases, which the ECO does not change; it passed in release 1.2's release run and was not run again here.
 - The 12-cycle bound is measured on RTL only (review row DR-43).

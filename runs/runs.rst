@@ -632,3 +632,13 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0 (sign-off drc passes)
      - 530,364
      - Release 1.3: a core reset ends an outstanding BIST command
+   * - ``r13b`` (``base_eco2_ant_tdo_bist``), release 1.3's top after the stage was made repeatable
+     - ``beryl_rcmc``
+     - stage run twice side by side, same database byte for byte; SIGNOFF PASS (30 passed); release 1.2 held to its record (31 passed); scan, reset, flat timing and current density pass
+     - +0.067
+     - 0.00
+     - +0.031
+     - 
+     - 0 (sign-off drc passes)
+     - 530,364
+     - Release 1.3: a core reset ends an outstanding BIST command

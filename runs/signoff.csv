@@ -75,14 +75,14 @@ beryl_rcmc_1_3,core_area_um2,5.67668e+06
 beryl_rcmc_1_3,die_area_um2,5.76265e+06
 beryl_rcmc_1_3,excepted_endpoints,2956
 beryl_rcmc_1_3,exceptions,15
-beryl_rcmc_1_3,hold_slack_ns,0.030641
+beryl_rcmc_1_3,hold_slack_ns,0.031068
 beryl_rcmc_1_3,max_delays_ns,8.695
 beryl_rcmc_1_3,period_ns,8.695
 beryl_rcmc_1_3,power_mw,183.488
-beryl_rcmc_1_3,setup_slack_ns,0.06684
+beryl_rcmc_1_3,setup_slack_ns,0.067156
 beryl_rcmc_1_3,synth_cells,12268
 beryl_rcmc_1_3,timed_endpoints,45410
-beryl_rcmc_1_3,wire_length_um,2.86369e+06
+beryl_rcmc_1_3,wire_length_um,2.86378e+06
 rcmc_partition,bench_bist_end_ns,504527
 rcmc_partition,bench_bist_start_ns,366894
 rcmc_partition,bench_cycles,34987
