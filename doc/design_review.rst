@@ -274,12 +274,12 @@ The plan was reviewed against the statement of work before design work began, by
    * - DR-44
      - The section Timing of a partition says that gate 0 is issued 13 cycles after ``grp_start`` reaches the partition's pin; a partition simulation with stand-in SRAM models gave 11 from the pin, 13 counting from the distributor's group decision.
      - minor
-     - None yet.
-     - A partition simulation with the kit's SRAM models
-     - open
+     - The section gives 11 cycles from the edge that samples ``grp_start`` at the pin to gate 0's edge 0, and 13 from the distributor's ``grp_start`` register, whose value reaches the pin through the strip's register.
+     - ``make check-gate0-delay``: the partition's own bench with the kit's SRAM models and a probe beside it reads 11 cycles at each of three group starts; a sequencer with one more preload cycle fails it at 12
+     - closed in the Interface chapter, on RTL
    * - DR-45
      - The AXI4-Lite write address and data rows say the readies rise only while both valids are high, but they rise in the cycle after both valids were high, the same fault as the read row had.
      - minor
-     - None yet.
-     - None, a document change
-     - open
+     - The Interface row says that both readies rise for one cycle, in the cycle after one in which the slave was idle and both valids were high, as ``rcmc_axi_bridge`` registers them.
+     - None, a document change read against the bridge's RTL
+     - closed in the Interface chapter

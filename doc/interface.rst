@@ -141,7 +141,7 @@ All ports are synchronous to ``clk`` (SDC clock ``core_clk``) unless the table s
    * - ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``, ``s_axi_wready``
      - in, in, in, out
      - 32, 4, 1, 1
-     - Write data. ``s_axi_awready`` and ``s_axi_wready`` rise together for one cycle, and only while ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high.
+     - Write data. ``s_axi_awready`` and ``s_axi_wready`` rise together for one cycle, in the cycle after one in which the slave was idle and ``s_axi_awvalid`` and ``s_axi_wvalid`` were both high; an address without its data, or data without its address, waits. A master that keeps its valids high until the handshake, as AXI asks, completes both channels in that cycle.
    * - ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_bready``
      - out, out, in
      - 2, 1, 1
@@ -274,7 +274,7 @@ The partition holds the position in 24 bits (11 signed integer bits, 13 fraction
 Timing of a partition
 ~~~~~~~~~~~~~~~~~~~~~
 
-A range gate takes exactly two cycles. The word that the next gate needs, if any, is read from its bank in the first cycle of the current gate, or in its second cycle if a fill write to the same bank took the first. Fill writes alternate banks, so the second try always succeeds and no gate is lost to fill writes. Before gate 0 the window is preloaded. The preload always takes its worst case, one refused read per word, so gate 0 is issued exactly 13 cycles after ``grp_start`` reaches the partition's pin and all four partitions issue their gates in step.
+A range gate takes exactly two cycles. The word that the next gate needs, if any, is read from its bank in the first cycle of the current gate, or in its second cycle if a fill write to the same bank took the first. Fill writes alternate banks, so the second try always succeeds and no gate is lost to fill writes. Before gate 0 the window is preloaded. The preload always takes its worst case, one refused read per word, so all four partitions issue their gates in step: gate 0 is issued (edge 0 of the Specification's stage table, at which its bank samples the first read try) exactly 11 cycles after the clock edge that first samples ``grp_start`` high at the partition's pin. The pin is driven by a register of the top's strip, which follows the distributor's ``grp_start`` register, so gate 0 comes 13 cycles after the edge at which the distributor starts the group. The project's check ``make check-gate0-delay`` counts the 11 cycles on the partition's own bench with the kit's SRAM models, on RTL.
 
 A partition starts a gate only while it holds a credit for an entry of its skew FIFO at the top. From the clock edge at which a bank takes a gate's window read to the edge that launches the gate's second output beat there are at most 12 cycles, with the FIFOs empty and credits available. From the accepted beat with ``in_last`` of a group's fourth line, or of the line that carries ``in_eof``, to the group's first output beat there are at most 40 cycles, when the previous group has finished and credits are available.
 

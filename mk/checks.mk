@@ -52,6 +52,15 @@ WINDOW_LATENCY_SKIP = +test=bist_core_reset
 check-window-latency: $(WINDOW_LATENCY_DESIGN)
 	$(PYTHON) scripts/window_latency.py --design $(WINDOW_LATENCY_DESIGN) --skip $(WINDOW_LATENCY_SKIP) --work $(CHECKS_WORK)/window_latency
 
+# Gate 0's delay after grp_start at the partition's pin (Interface, Timing of
+# a partition), by the partition's bench with the kit's SRAM models and a probe
+# beside it. Release 1.3 leaves the partition's RTL as it was.
+GATE0_DELAY_DESIGN = designs/rcmc_partition.json
+
+.PHONY: check-gate0-delay
+check-gate0-delay:
+	$(PYTHON) scripts/gate0_delay.py --design $(GATE0_DELAY_DESIGN) --work $(CHECKS_WORK)/gate0_delay
+
 # Current density of each level's grid, at the peak workload and under memory
 # BIST. The BIST currents come from a sign-off run of power and ir alone, with
 # the bench's BIST run as its workload, written under BIST_OUT.
@@ -166,9 +175,9 @@ FLAT_TIMING_CASE = FLAT_CORNER=slow FLOW_SETTINGS=$(CASES)/flat_timing_bad/setti
   FLAT_PARTITION_NETLIST=$(CASES)/flat_timing_bad/rcmc_partition.v $(STA) -no_splash -exit scripts/flat_timing.tcl
 
 .PHONY: check-cases check-reset-xcheck-tdo-case check-scan-shift-off-chain-case check-scan-shift-case check-reset-xcheck-case check-current-density-case check-flat-timing-case \
-        check-window-latency-case
+        check-window-latency-case check-gate0-delay-case
 check-cases: check-scan-shift-case check-scan-shift-off-chain-case check-reset-xcheck-case check-reset-xcheck-tdo-case check-current-density-case \
-             check-flat-timing-case check-booth-sum-case check-top-antenna-case check-window-latency-case
+             check-flat-timing-case check-booth-sum-case check-top-antenna-case check-window-latency-case check-gate0-delay-case
 
 check-scan-shift-case:
 	$(call expect_failures,scan_shift_bad,$(SCAN_SHIFT_CASE))
@@ -203,6 +212,16 @@ check-window-latency-case: $(WINDOW_LATENCY_DESIGN)
 	diff $(WINDOW_LATENCY_CASE)/expected_failures $(CASES_WORK)/window_latency_bad.failed
 	grep -q '^window latency  *worst 13 ' $(CASES_WORK)/window_latency_bad.log
 
+
+# the sequencer with one more preload cycle, which issues gate 0 at 12 cycles
+GATE0_DELAY_CASE = tests/gate0_delay_bad
+check-gate0-delay-case:
+	@mkdir -p $(CASES_WORK)
+	$(PYTHON) scripts/gate0_delay.py --design $(GATE0_DELAY_DESIGN) --rtl-patch $(GATE0_DELAY_CASE)/rtl.patch \
+	  --work $(CASES_WORK)/gate0_delay_bad > $(CASES_WORK)/gate0_delay_bad.log 2>&1; test $$? -ne 0
+	grep 'FAIL$$' $(CASES_WORK)/gate0_delay_bad.log | awk -F '  +' '{print $$1}' | LC_ALL=C sort > $(CASES_WORK)/gate0_delay_bad.failed
+	diff $(GATE0_DELAY_CASE)/expected_failures $(CASES_WORK)/gate0_delay_bad.failed
+	grep -q '^gate 0 delay  *\[12\] cycles ' $(CASES_WORK)/gate0_delay_bad.log
 
 # Booth-recoded product sums against exact arithmetic in the design's three
 # uses, and a copy of the encoder with one wrong digit, which the bench must reject
