@@ -61,6 +61,15 @@ GATE0_DELAY_DESIGN = designs/rcmc_partition.json
 check-gate0-delay:
 	$(PYTHON) scripts/gate0_delay.py --design $(GATE0_DELAY_DESIGN) --work $(CHECKS_WORK)/gate0_delay
 
+# Every fail flag of the memory BIST, each seen at MBIST_STATUS with a
+# stuck-at fault in its SRAM during BIST, by release 1.3's bench with a fault
+# injector beside it, on RTL
+BIST_FAULT_DESIGN ?= $(BIST_RESET_WORK)/design.json
+
+.PHONY: check-bist-fault
+check-bist-fault: $(BIST_FAULT_DESIGN)
+	$(PYTHON) scripts/bist_fault.py --design $(BIST_FAULT_DESIGN) --work $(CHECKS_WORK)/bist_fault
+
 # Current density of each level's grid, at the peak workload and under memory
 # BIST. The BIST currents come from a sign-off run of power and ir alone, with
 # the bench's BIST run as its workload, written under BIST_OUT.
@@ -175,9 +184,10 @@ FLAT_TIMING_CASE = FLAT_CORNER=slow FLOW_SETTINGS=$(CASES)/flat_timing_bad/setti
   FLAT_PARTITION_NETLIST=$(CASES)/flat_timing_bad/rcmc_partition.v $(STA) -no_splash -exit scripts/flat_timing.tcl
 
 .PHONY: check-cases check-reset-xcheck-tdo-case check-scan-shift-off-chain-case check-scan-shift-case check-reset-xcheck-case check-current-density-case check-flat-timing-case \
-        check-window-latency-case check-gate0-delay-case
+        check-window-latency-case check-gate0-delay-case check-bist-fault-case
 check-cases: check-scan-shift-case check-scan-shift-off-chain-case check-reset-xcheck-case check-reset-xcheck-tdo-case check-current-density-case \
-             check-flat-timing-case check-booth-sum-case check-top-antenna-case check-window-latency-case check-gate0-delay-case
+             check-flat-timing-case check-booth-sum-case check-top-antenna-case check-window-latency-case check-gate0-delay-case \
+             check-bist-fault-case
 
 check-scan-shift-case:
 	$(call expect_failures,scan_shift_bad,$(SCAN_SHIFT_CASE))
@@ -222,6 +232,17 @@ check-gate0-delay-case:
 	grep 'FAIL$$' $(CASES_WORK)/gate0_delay_bad.log | awk -F '  +' '{print $$1}' | LC_ALL=C sort > $(CASES_WORK)/gate0_delay_bad.failed
 	diff $(GATE0_DELAY_CASE)/expected_failures $(CASES_WORK)/gate0_delay_bad.failed
 	grep -q '^gate 0 delay  *\[12\] cycles ' $(CASES_WORK)/gate0_delay_bad.log
+
+# partition 0's bank 1 fail flag held at 0 on its way to the strip, which a
+# fault in that SRAM must then not be seen through; bank 0 and partition 1's
+# bank 1 are reported as before
+BIST_FAULT_CASE = tests/bist_fault_bad
+check-bist-fault-case: $(BIST_FAULT_DESIGN)
+	@mkdir -p $(CASES_WORK)
+	$(PYTHON) scripts/bist_fault.py --design $(BIST_FAULT_DESIGN) --rtl-patch $(BIST_FAULT_CASE)/rtl.patch --faults 2 3 7 \
+	  --work $(CASES_WORK)/bist_fault_bad > $(CASES_WORK)/bist_fault_bad.log 2>&1; test $$? -ne 0
+	grep 'FAIL$$' $(CASES_WORK)/bist_fault_bad.log | awk -F '  +' '{print $$1}' | LC_ALL=C sort > $(CASES_WORK)/bist_fault_bad.failed
+	diff $(BIST_FAULT_CASE)/expected_failures $(CASES_WORK)/bist_fault_bad.failed
 
 # Booth-recoded product sums against exact arithmetic in the design's three
 # uses, and a copy of the encoder with one wrong digit, which the bench must reject

@@ -73,7 +73,7 @@ check-sram-reset-ci:
 
 # what CI runs on every landing, with a count of the steps at the end
 CI_STEPS = check-model check-cases-generated signoff-function-partition signoff-function-top signoff-function-eco \
-           signoff-function-bist-reset check-window-latency check-gate0-delay \
+           signoff-function-bist-reset check-window-latency check-gate0-delay check-bist-fault \
            ci-flow early-partition-ci early-top-ci check-cases check-sram-reset-ci check-sram-reset-case \
            check-booth-sum
 

@@ -15,7 +15,7 @@ Survivors without a test, partition:
 
 Survivors without a test, top:
 
-- 8, bank 1 fail flag of partition 0 stuck at 0. The flag can only rise on a read mismatch, which the IHP model never gives in March C-, and the testbench has no way to place a fault in an SRAM without reaching inside the design. The checker itself is exercised at the partition's pins only by reads that pass.
+- 8, bank 1 fail flag of partition 0 stuck at 0. The flag can only rise on a read mismatch, which the IHP model never gives in March C-, and the testbench has no way to place a fault in an SRAM without reaching inside the design, so sign-off's mutation check still counts it as a survivor. The project's own check ``make check-bist-fault`` (in CI) now places the fault from outside the bench: it builds release 1.3's bench beside a fault injector (``scripts/bist_fault_inject.sv``) that holds bit 0 of one SRAM's data output at 1 while that SRAM's ``A_BIST_EN`` is high, and runs ``test=bist`` once for each of the 18 SRAMs. Each run must stop at its first ``MBIST_STATUS`` check with done, fail and that SRAM's own flag, and no other, added to the expected value. All 18 faults are reported so, and the run without a fault passes. Its bad case (``check-bist-fault-case``) holds partition 0's bank 1 flag at 0 where it leaves the partition, which at the ports is what mutant 8 does: the fault in that SRAM is then not reported, while bank 0 and partition 1's bank 1 still are.
 - 15, Booth ``middle`` stuck at 1 in ``~high & middle``. It changes the ``two`` digit only for ``high`` 0, ``middle`` 0 and ``low`` 1, where ``one`` is 1, and ``rcmc_booth_sum`` takes the single multiple whenever ``one`` is set. The digits feed nothing else, so the mutant is equivalent.
 - 17, ``bist_men`` of the BIST stage for partitions 2 and 3 stuck at 1 outside reset. The partitions' BIST reads need ``bist_en``, and the BIST controller raises ``bist_wen`` and ``bist_ren`` only with ``bist_men``, so the fail flags do not change. What changes is ``A_BIST_MEN`` while ``A_BIST_EN`` is low and in the idle cycles around its changes, which the model ignores and no port shows.
 - 21, ``A_REN`` of bank 1 in partition 3 stuck at 1. A fill write then also drives ``A_DOUT`` with the written word, as the IHP model's write-through does. A write and a read of one bank never share a cycle, so ``capture[1]`` is low on the edge after a write and the word is never captured.
@@ -54,4 +54,4 @@ Commands::
     signoff run signoff/rcmc_partition.toml -D variant=csa_eco --only bench,coverage,mutants -j 4 --out build/signoff_mutants/rcmc_partition
     signoff run signoff/beryl_rcmc.toml -D variant=csa -D partition=csa --only bench,coverage,mutants -j 4 --out build/signoff_mutants/beryl_rcmc
 
-The top was run with ``csa``, since ``csa2_eco2`` has not been built. The test was also run with Verilator outside sign-off, on a copy of the RTL with mutant 95 written in, where it fails, and on the RTL, where it passes. Survivors 96 and 8 stay open: the first needs the zero-gate group's ``grp_idle`` timing in the Interface chapter, and the second needs a way to inject an SRAM fault that the bench rules allow. Equivalence of 11 and 21 rests on the IHP behavioural model's ``A_DOUT``, which was not checked against the macro's datasheet.
+The top was run with ``csa``, since ``csa2_eco2`` has not been built. The test was also run with Verilator outside sign-off, on a copy of the RTL with mutant 95 written in, where it fails, and on the RTL, where it passes. Survivor 96 stays open: it needs the zero-gate group's ``grp_idle`` timing in the Interface chapter. Survivor 8 stays a survivor in sign-off's mutation check, whose bench rules allow no SRAM fault, and is caught by the project's own check ``make check-bist-fault`` on RTL. Equivalence of 11 and 21 rests on the IHP behavioural model's ``A_DOUT``, which was not checked against the macro's datasheet.

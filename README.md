@@ -57,7 +57,7 @@ Open (`signoff/pending`, `doc/integration.rst`, Known limitations):
 - the top's aspect ratio, 2.16:1 against about 2.5:1, since taller strips did not route globally (`runs/top_strip.rst`);
 - the partition's utilization, 49.7% against 56%; with the present SRAM arrangement the core cannot be narrower than 818.4 um, which gives at most 53.4% (`doc/specification.rst`, section Aspect ratios);
 - the four-state reset check runs TCK during reset, so it would pass an output register without its asynchronous clear whose input is known; the testbench's TRST in the middle of a shift covers that clear;
-- mutant survivors as listed in `runs/mutants.rst`.
+- mutant survivors as listed in `runs/mutants.rst`; survivor 8 (a BIST fail flag held at 0) is caught only by the project's own check `make check-bist-fault`, since sign-off's bench may place no SRAM fault.
 
 ## Earlier releases
 
@@ -70,7 +70,7 @@ The project needs the machine's `signoff` command (its sign-off; only SIGNOFF PA
 
 ## Build
 
-The test command is `make ci`, which `.ci/run` calls on every landing: the model's self-test, the committed cases against their generator, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `signoff run --only lock,design,bench,coverage` on release 1.2's patched RTL and testbench and with mutants on release 1.3's, the window-to-port check on release 1.3's bench, the check of gate 0's delay after `grp_start` on the partition's own bench, the partition synthesized and placed with the flow's checks and the floorplan check (which must fail on exactly the target listed in `tests/floorplan_partition_misses`), `signoff run --early` at both levels, and each own check against its bad case.
+The test command is `make ci`, which `.ci/run` calls on every landing: the model's self-test, the committed cases against their generator, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `signoff run --only lock,design,bench,coverage` on release 1.2's patched RTL and testbench and with mutants on release 1.3's, the window-to-port check on release 1.3's bench, the check of gate 0's delay after `grp_start` on the partition's own bench, the check that each of the 18 SRAMs' BIST fail flags reaches `MBIST_STATUS` under an injected fault, the partition synthesized and placed with the flow's checks and the floorplan check (which must fail on exactly the target listed in `tests/floorplan_partition_misses`), `signoff run --early` at both levels, and each own check against its bad case.
 
 | Target | What it builds |
 | --- | --- |
