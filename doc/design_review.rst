@@ -264,7 +264,7 @@ The plan was reviewed against the statement of work before design work began, by
      - major
      - Release 1.3 (ECO): the core toggles ``lost_toggle`` once for each command that a core reset ends without an answer, and the TAP clears its outstanding command on each change. The TAP's synchronizer of the core reset is removed.
      - ``test=bist_core_reset`` on release 1.3's patched bench: a run cut and a command lost, each with TCK stopped and at 1 MHz, and a control at 20 MHz; the four cases fail on release 1.2's RTL
-     - mended in release 1.3, whose top gives SIGNOFF PASS on run ``r13dev``; open until release 1.3's release run
+     - mended in release 1.3, released on run ``rel13`` (SIGNOFF PASS at every level)
    * - DR-43
      - The Specification said that the testbench checks the 12 cycles from a bank's window read to the gate's second output beat, but no check counted them. Sign-off's bench may not reach inside the design, and its netlist simulations keep neither the sequencers nor the merger.
      - minor

@@ -247,7 +247,7 @@ Known limitations
 
 Release 1.2 (commit 9da9c53) adds ``jtag_tdo_en`` by ECO on release 1.1's top and gives SIGNOFF PASS at both levels on the databases of one ``make signoff`` from a clean checkout of that commit (run record "Release 1.2: TDO output enable by ECO", section "Release run of commit 9da9c53"): the partition's release ``base_eco2`` and the top's ``base_eco2_ant_tdo``. The hand-off views and the IR and EM reports come from that run's databases. The kit's antenna deck made stricter and held to the kit's limit of 200 (``make check-top-antenna``) finds no marker on release 1.2's GDS.
 
-Release 1.3 mends the end of a BIST command on a core reset (Memory BIST above) by a second ECO on release 1.2's top. Its sign-off ran on a development run on release 1.2's release databases (run record "Release 1.3: a core reset ends an outstanding BIST command"), and no ``make signoff`` of its commit has run from an empty ``build/``, so release 1.3 is not released. The Interface and Specification chapters describe release 1.3.
+Release 1.3 mends the end of a BIST command on a core reset (Memory BIST above) by a second ECO on release 1.2's top. Release 1.3 is released on the release run of commit a07a3b4, one ``make signoff`` from an empty ``build/`` that gave SIGNOFF PASS for the partition and release 1.3's top (run record "Release 1.3: a core reset ends an outstanding BIST command", section "Release run of commit a07a3b4"); the views to integrate are that run's. The Interface and Specification chapters describe release 1.3.
 
 Release 1.1 (commit 4d5eaba) and release 1.0 (commit 31d6375) each gave SIGNOFF PASS at both levels in one ``make signoff`` from a clean checkout (run records "Release 1.1 runs" and "Release 1.0 from a clean checkout"). The block still misses the targets below, which the project's own checks measure; each stands in the pending list of the sign-off configuration or in the project's own checks. Top-level timing figures rest on the partitions' abstract views and are estimates, and the project's flat timing of both levels passes at both corners in all four modes.
 

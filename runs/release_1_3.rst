@@ -216,10 +216,49 @@ Two faults of the make files showed on the way, and both are mended:
 - ``make ir-em`` on run ``r13dev``'s hand-off stopped: the new results folder was named ``TOP_BIST``, which the ir-em rules already use for the top's BIST power run, so the BIST grid read release 1.3's database for that run's instances. The folder is now ``TOP_BIST_RESET``.
 - A ``make signoff`` started again in the release run's folder, after ``make handoff`` had run there, sent ORFS into the partition's ``finish`` (a new GDS merge of ``base``) and began the partition's sign-off, which empties its folder. It was stopped within a minute, and ``make signoff-partition`` then gave SIGNOFF PASS again, 29 passed, with its record check passing. A clean checkout, as the release run uses, does not meet this.
 
+Release run of commit a07a3b4 (run ``rel13``)
+---------------------------------------------
+
+Commit a07a3b4 was cloned into a new folder with ``build/`` a link to an empty folder under ``/var/cache``, and ``make signoff SIGNOFF_RECORD=1`` ran in it on the machine with 15 cores and 48 GiB, flow stages on 11 threads and the ECO stages on 4, from 07:41 to 11:34 (3 hours 53 minutes; a CI preview of a later commit shared the machine for 20 minutes of it). Its folder has no ``../shared``, so sign-off's lock check was not applicable there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+   * - partition sign-off
+     - 09:04
+   * - top flow, ECO rounds, antenna stage (release 1.1's ``base_eco2_ant``)
+     - about 10:30
+   * - release 1.2's ECO stage, release 1.3's ECO stage, ORFS's report and GDS of ``base_eco2_ant_tdo_bist``
+     - about 10:48
+   * - release 1.1's top as rebuilt, held to its record
+     - 10:59
+   * - strict antenna deck on release 1.3's GDS (17.5 min)
+     - 11:06
+   * - release 1.2's top as rebuilt, held to its record
+     - 11:27
+   * - own checks
+     - 11:34
+
+Every level gave SIGNOFF PASS::
+
+    SIGNOFF PASS rcmc_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS beryl_rcmc_1_3: 30 passed; not applicable: lock, rebuilt, faults, record
+    SIGNOFF PASS beryl_rcmc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS beryl_rcmc_1_2: 31 passed; not applicable: lock, rebuilt, faults
+
+Release 1.1's and release 1.2's tops as rebuilt were each held to their records and passed them. With ``SIGNOFF_RECORD=1`` the partition's and release 1.3's runs rewrote ``runs/signoff.csv``, and it came out byte for byte as committed from run ``r13b``. Release 1.2's ECO stage gave its 6 cells and +864.2 um again, and release 1.3's stage gave run ``r13b``'s figures exactly::
+
+    [INFO FLW-1042] cells: 146 added (86 of them fill), 220 removed (fill: 215, logic: 5), 0 moved
+    [INFO FLW-1043] nets: 115 with new or changed wires, 5 gone, 0 others changed
+    [INFO FLW-1044] routed signal wire: 2859873.0 um before, 2863776.2 um after (+3903.2 um)
+
+Sign-off of release 1.3's top: ``frozen`` 6 of 6, goals 5 of 5, setup +0.0672 ns (slow corner), hold +0.0311 ns (fast corner), 183.49 mW; the partition's setup +0.0476 ns and hold +0.0440 ns. The strict antenna deck found 0 markers on release 1.3's GDS. The own checks passed but the floorplan check, which fails on the partition's utilization alone (49.7% against 56%), as CI expects and the pending list records, so ``make signoff`` ended with ``signoff: failed: own-checks``; scan shift, the four-state reset check (12 of 12 outputs known), flat timing (0 of 8 runs failed), current density, the window-to-port check and the strict deck passed.
+
 Not done
 --------
 
-- No ``make signoff`` of release 1.3's commit has run from an empty ``build/``, so release 1.3 is not released. Release 1.2's release run took 3 hours 7 minutes, and the development run above began once its databases existed.
-- ``make handoff`` passed on run ``r13dev``'s databases; ``make ir-em`` stopped there on the make fault above and has not run on a release 1.3 top since. The ECO changes no port, and its 60 cells add 0.03 mW to the top's 183.46 mW in sign-off's power figure.
+- ``make handoff`` passed on run ``rel13``'s databases, as it had on run ``r13dev``'s. ``make ir-em`` started on run ``rel13``'s databases after the hand-off; it had not ended when this record was written, so it has not completed on a release 1.3 top. The ECO changes no port, and its 60 cells add 0.03 mW to the top's 183.46 mW in sign-off's power figure.
 - The SRAM-reset check reads the flow's placed databases, which the ECO does not change; it passed in release 1.2's release run and was not run again here.
 - The 12-cycle bound is measured on RTL only (review row DR-43).

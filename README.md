@@ -30,13 +30,13 @@ Release 1.2, commit 9da9c53, adds the output `jtag_tdo_en`, the enable of a chip
 | Scan shift, reset | every chain shifts, no output unknown | 8 of 8 and 40 of 40 chains, the new register off the chains with the TAP's other 74 registers; 12 of 12 control outputs known on the patched RTL and on the ECO's netlist |
 | Flat timing | no negative slack across the hierarchy | 8 of 8 runs pass (four modes at both corners), with the ECO's constraints |
 
-## Release 1.3, in development
+## Release 1.3
 
 Release 1.3 mends a fault of the memory BIST handshake: in releases up to 1.2 a core reset that begins and ends between two rising edges of TCK, as every reset does while TCK is stopped, leaves a BIST command outstanding in the TAP, which then ignores every later start until it passes through Test-Logic-Reset (`doc/design_review.rst`, DR-42; the Integration chapter gives the workaround for those releases). The core now toggles `lost_toggle` once for each command that a core reset ends without an answer, and the TAP clears its outstanding command on each change (`doc/specification.rst`, section Resets). It is a second functional ECO, on release 1.2's top: the patches are in `eco/bist_reset/`, and the stage (`eco/bist_reset/eco.tcl`) copies the cones of the changed and new registers from the patched RTL's synthesis, removes the TAP's synchronizer of the core reset with the logic that only it fed, and routes only the nets that change. The patched testbench adds `test=bist_core_reset`, whose four cases with TCK stopped or at 1 MHz fail on release 1.2's RTL and pass on release 1.3's.
 
-**Release 1.3 is not released.** Its stage and sign-off ran on the databases of release 1.2's release run (runs `r13dev` and `r13b`, `runs/release_1_3.rst`), and no `make signoff` of its commit has run from an empty `build/`. Run `r13b` is the stage as committed, which repeats byte for byte; run `r13dev`, before the stage sorted by name, gave the same cells in other places.
+**Release 1.3 is signed off.** One `make signoff SIGNOFF_RECORD=1` of commit a07a3b4 from a clean checkout with an empty `build/` rebuilt both levels and releases 1.2's and 1.3's ECOs in 3 hours 53 minutes and gave SIGNOFF PASS for the partition (28 passed), for release 1.3's top (30 passed) and for releases 1.1's and 1.2's tops as rebuilt, each held to its record (30 and 31 passed); `runs/signoff.csv` came out byte for byte as committed, and the stage gave run `r13b`'s figures exactly (run `rel13`, `runs/release_1_3.rst`, section "Release run of commit a07a3b4"). `make handoff` then passed on its databases. Later commits change documents and project checks only.
 
-| Target | Specification | Measured (run `r13b`; strict deck and window check from `r13dev`) |
+| Target | Specification | Measured (run `rel13`, the release run; runs `r13dev` and `r13b` gave the same) |
 | --- | --- | --- |
 | Sign-off of release 1.3's top | SIGNOFF PASS | **SIGNOFF PASS** (30 passed, `frozen`, `crossings` and the ECO's goals among them) |
 | ECO's own goals | cells moved 0, cells and nets from the trial | 60 cells added (5 registers, 54 cone gates, a fanout buffer), 5 removed, 0 moved, 120 nets rerouted (115 routed, 5 gone), +3,903 um of wire |
@@ -52,7 +52,7 @@ What changed since release 1.2: the RTL and testbench patches in `eco/bist_reset
 
 Open (`signoff/pending`, `doc/integration.rst`, Known limitations):
 
-- release 1.3's release run: one `make signoff` of its commit from an empty `build/`, then `make handoff` and `make ir-em` on its databases (`make ir-em` has not yet run on a release 1.3 top);
+- `make ir-em` on a release 1.3 top: started on run `rel13`'s databases, its result is in `runs/release_1_3.rst` if it ended before this commit, and otherwise it has not completed on a release 1.3 top;
 - the 12-cycle bound from a bank's window read to the gate's second output beat is measured on RTL only, by the bench with its probe (`make check-window-latency`, 12 cycles in every run); sign-off's bench may not reach inside the design, and neither netlist keeps the sequencers and the merger, so no netlist is measured;
 - the top's aspect ratio, 2.16:1 against about 2.5:1, since taller strips did not route globally (`runs/top_strip.rst`);
 - the partition's utilization, 49.7% against 56%; with the present SRAM arrangement the core cannot be narrower than 818.4 um, which gives at most 53.4% (`doc/specification.rst`, section Aspect ratios);
