@@ -52,7 +52,7 @@ What changed since release 1.2: the RTL and testbench patches in `eco/bist_reset
 
 Open (`signoff/pending`, `doc/integration.rst`, Known limitations):
 
-- `make ir-em` on a release 1.3 top: started on run `rel13`'s databases, its result is in `runs/release_1_3.rst` if it ended before this commit, and otherwise it has not completed on a release 1.3 top;
+- `make ir-em` has not completed on a release 1.3 top: it was started on run `rel13`'s databases after the hand-off and was still running when this was written (release 1.2 read 1.03% and 0.93%; the ECO adds 0.03 mW);
 - the 12-cycle bound from a bank's window read to the gate's second output beat is measured on RTL only, by the bench with its probe (`make check-window-latency`, 12 cycles in every run); sign-off's bench may not reach inside the design, and neither netlist keeps the sequencers and the merger, so no netlist is measured;
 - the top's aspect ratio, 2.16:1 against about 2.5:1, since taller strips did not route globally (`runs/top_strip.rst`);
 - the partition's utilization, 49.7% against 56%; with the present SRAM arrangement the core cannot be narrower than 818.4 um, which gives at most 53.4% (`doc/specification.rst`, section Aspect ratios);
