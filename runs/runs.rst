@@ -644,7 +644,7 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - Release 1.3: a core reset ends an outstanding BIST command
    * - ``rel13`` (``base_eco2_ant_tdo_bist``), release run of commit a07a3b4 from an empty ``build/``
      - ``rcmc_partition``, ``beryl_rcmc``
-     - SIGNOFF PASS: partition 28, release 1.3's top 30, releases 1.1 and 1.2 as rebuilt held to their records (30, 31); signoff.csv byte-equal; stage +3,903.2 um as ``r13b``; strict deck 0 markers; own checks pass but the pending floorplan target; handoff passes
+     - SIGNOFF PASS: partition 28, release 1.3's top 30, releases 1.1 and 1.2 as rebuilt held to their records (30, 31); signoff.csv byte-equal; stage +3,903.2 um as ``r13b``; strict deck 0 markers; own checks pass but the pending floorplan target; handoff and ir-em pass (1.03% / 0.93%)
      - +0.067
      - 0.00
      - +0.031
