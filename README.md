@@ -34,7 +34,7 @@ Release 1.2, commit 9da9c53, adds the output `jtag_tdo_en`, the enable of a chip
 
 Release 1.3 mends a fault of the memory BIST handshake: in releases up to 1.2 a core reset that begins and ends between two rising edges of TCK, as every reset does while TCK is stopped, leaves a BIST command outstanding in the TAP, which then ignores every later start until it passes through Test-Logic-Reset (`doc/design_review.rst`, DR-42; the Integration chapter gives the workaround for those releases). The core now toggles `lost_toggle` once for each command that a core reset ends without an answer, and the TAP clears its outstanding command on each change (`doc/specification.rst`, section Resets). It is a second functional ECO, on release 1.2's top: the patches are in `eco/bist_reset/`, and the stage (`eco/bist_reset/eco.tcl`) copies the cones of the changed and new registers from the patched RTL's synthesis, removes the TAP's synchronizer of the core reset with the logic that only it fed, and routes only the nets that change. The patched testbench adds `test=bist_core_reset`, whose four cases with TCK stopped or at 1 MHz fail on release 1.2's RTL and pass on release 1.3's.
 
-**Release 1.3 is signed off.** One `make signoff SIGNOFF_RECORD=1` of commit a07a3b4 from a clean checkout with an empty `build/` rebuilt both levels and releases 1.2's and 1.3's ECOs in 3 hours 53 minutes and gave SIGNOFF PASS for the partition (28 passed), for release 1.3's top (30 passed) and for releases 1.1's and 1.2's tops as rebuilt, each held to its record (30 and 31 passed); `runs/signoff.csv` came out byte for byte as committed, and the stage gave run `r13b`'s figures exactly (run `rel13`, `runs/release_1_3.rst`, section "Release run of commit a07a3b4"). `make handoff` and `make ir-em` then passed on its databases (drop summed over both levels 1.03% on VDD and 0.93% on VSS at 1.25 times the workload, 0.98% and 0.91% under memory BIST; every layer's current density share at most 0.391 under BIST). Later commits change documents and project checks only.
+**Release 1.3 is signed off.** One `make signoff SIGNOFF_RECORD=1` of commit a07a3b4 from a clean checkout with an empty `build/` rebuilt both levels and releases 1.2's and 1.3's ECOs in 3 hours 53 minutes and gave SIGNOFF PASS for the partition (28 passed), for release 1.3's top (30 passed) and for releases 1.1's and 1.2's tops as rebuilt, each held to its record (30 and 31 passed); `runs/signoff.csv` came out byte for byte as committed, and the stage gave run `r13b`'s figures exactly (run `rel13`, `runs/release_1_3.rst`, section "Release run of commit a07a3b4"). `make handoff` and `make ir-em` then passed on its databases (drop summed over both levels 1.03% on VDD and 0.93% on VSS at 1.25 times the workload, 0.98% and 0.91% under memory BIST; current density at most 0.471 of `DCCURRENTDENSITY`). Later commits change documents and project checks only.
 
 | Target | Specification | Measured (run `rel13`, the release run; runs `r13dev` and `r13b` gave the same) |
 | --- | --- | --- |
